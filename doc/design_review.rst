@@ -1,0 +1,144 @@
+===========================
+Cottontail-TR design review
+===========================
+
+The specification was reviewed in draft, before design work, against the requirements
+alone. Each finding below was shown with a concrete failing case, and the specification
+was changed as stated. The first review gave R1 to R11. The changes to the AHB bridge and
+the restart rule were reviewed again and gave S1 to S3. The fixes are part of
+`the specification <specification.rst>`__, and the last column names the sign-off check or the
+bench run (by its ``+test=`` name) that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An 8-entry FIFO started when every synchronized pointer shows 4 starts two to three
+       words late with a true fill of 6 to 8, one more in a leading lane. The overflow
+       flag then fires at every start and triggers a capture, and three words of wander
+       overwrite unread data.
+     - high
+     - 16 entries, a start threshold that centres the true fill at 8 after synchronizer
+       lag, decision lag and the one-word phase spread, flag thresholds that allow for the
+       pointer lag, and one common start from the top on ``ctl_run``.
+     - bench ``workload`` (random lane phases, no flag), ``wander`` (+/-3 words of slow
+       wander, no flag) and ``overflow`` (wander beyond the limit must raise a flag)
+   * - R2
+     - With ``lane_rst_n`` taken as asynchronous, lane 1 can leave reset one word after
+       lane 0 although the ADC released both on the same word. Lockstep reads then pair
+       samples 0 to 15 of one nanosecond with 16 to 31 of the next, undetected.
+     - high
+     - ``lane_rst_n`` is a synchronous input on its lane clock, timed with the ADC window
+       and sampled in the capture row.
+     - constraints hold ``lane_rst_n`` to the window (sign-off timing and crossings), bench
+       ``lane_reset`` releases common resets at several lane phase offsets
+   * - R3
+     - Lane 5 is reset alone, alignment is marked lost, then ``core_rst_n`` clears the
+       mark and the restart reads lane 5 from another word with ``eq_valid`` high.
+     - high
+     - Alignment lost is cleared only by a common reset of all eight lanes, and no reset
+       of another domain clears it.
+     - bench ``lane_reset`` (one lane reset in mid-traffic, then a core reset, with
+       ``eq_valid`` low until all lanes are reset together)
+   * - R4
+     - A core reset of 1 ns while an AHB write is pending clears the core half, and the
+       still-high request is performed again after release, or its acknowledge completes
+       the next transfer early.
+     - medium
+     - Replaced by S1's handshake, in which a pending request is answered with ERROR once
+       and never performed twice.
+     - bench ``bridge`` (short core resets at every phase of a pending read and write)
+   * - R5
+     - An AHB read of a single-port RAM while it is written either waits for a freeze that
+       never comes, hanging the bus, or steals a cycle and leaves a hole. A capture read
+       admitted just before a trigger loses 64 bits of the first word.
+     - medium
+     - Capture reads only in IDLE or STOPPED, trace reads only in STOPPED, ERROR
+       otherwise. Triggers act only in ARMED, so a trigger never meets an admitted read.
+     - bench ``memory`` (reads of each RAM in every capture state, and a slip trigger among
+       refused reads)
+   * - R6
+     - The transmit bus does not fit over the RAMs. Only M6 is free over a 42 um RAM, with
+       656 tracks for 768 bits, and 768 edge pins in 42 um exceed the pin slots.
+     - high
+     - A 30 um transmit corridor free of macros beside the SRAM row, transmit pins spread
+       over about 70 um of each edge on M4 and M6, die height about 200 um.
+     - floorplan check in CI (corridor, pin sides, layers) and a top global route without
+       overflow
+   * - R7
+     - The loop latency was counted as 15, but the even lane's boundary term uses the odd
+       lane's word of the cycle before and reaches the accumulator at 16. The detector
+       stage (select, subtract, 7 x 8 product) was about 1,050 ps at SS.
+     - medium
+     - The count is 16 to the last term, the strobe difference moves into the column
+       output stage, and one cycle stays in reserve.
+     - bench ``latency`` (``loop_latency_cycles`` at most 17) and placed timing of the
+       detector stage at SS
+   * - R8
+     - Recording only the mu issued and the error received would leave out the loop filter
+       and the accumulator update, so the bench would print 11 or 12 and miss an added
+       stage.
+     - medium
+     - Proportional gain alone, one phase step by register, a trace of the mu issued and
+       the increment applied, latency counted to the last update the step changes.
+     - bench ``latency``, reading the trace over AHB
+   * - R9
+     - With the capture flops at the end of a 350 ps tree and 40 ps of data path, hold at
+       SS with OCV fails by about 1 ps at the mean flop and 40 ps at the worst.
+     - medium
+     - The capture row hangs on an early ``lane_clk`` branch with clock minus data arrival
+       near zero. The 350 ps limit stays for the whole tree, and both window edges are
+       reported per lane.
+     - lane sign-off timing (input setup and hold at SS and FF) and the per-lane table of
+       capture skew and window slack
+   * - R10
+     - 600 ps of ``core_clk`` insertion is out of reach with stock settings. About 335 ps
+       reach the farthest lane pin from a port at the north centre, and a stock lane tree
+       adds up to 480 ps.
+     - medium
+     - Split 350 ps top and 250 ps lane, clock port at the south centre, clock wiring on
+       M5 and above with strong LVT buffers, trunk along the channel above the lanes.
+     - insertion and skew script on the flat timing run
+   * - R11
+     - The second transmit stage two thirds across would miss the 550 ps output budget if
+       the budget counted from the ideal clock edge.
+     - none
+     - Not a fault. Budgets count from the mean clock arrival at the port registers, so
+       1000 - 550 - 30 = 420 ps covers about 300 um of wire.
+     - sign-off port budgets on ``tx_out``
+   * - S1
+     - Resetting one side of the toggle bridge leaves its toggle at zero while the other
+       side's last-seen copy is one, so the other side sees a false acknowledge or a false
+       request.
+     - high
+     - A four-phase level handshake in which a reset drives the level low, its idle value,
+       and a core-reset indication that the ``hclk`` side must answer. A request pending
+       at a core reset gets ERROR once.
+     - bench ``bridge``, ``core_reset`` and ``bus_reset`` (each reset alone mid-transfer,
+       and an access in the first cycle after the release)
+   * - S2
+     - After a core-only reset each read pointer restarted from its own synchronized write
+       pointer, and lanes that saw pointers one word apart restarted one word apart.
+     - high
+     - Every read pointer restarts at 0, and the start fires when every synchronized write
+       pointer mod 16 is ``START_PTR`` or ``START_PTR`` + 1, so every lane reads the same
+       word first.
+     - bench ``core_reset`` (core resets in mid-traffic with the lanes at different phases,
+       every restart checked against the reference model)
+   * - S3
+     - A lane reset during a core reset, or a lane reset of one lane cycle, can pass
+       without the top seeing it, so alignment is never marked lost.
+     - high
+     - The lane reset status is stretched to 8 lane cycles, and its synchronizers and the
+       alignment-lost flag keep running during a core reset.
+     - bench ``lane_reset`` (a one-word lane reset, and a lane reset inside a core reset)
+
+The shift-mode hold at chain hand-offs between levels was raised and not taken as a
+finding, because every lane chain has its own top-level scan port and no chain crosses a
+level or a clock domain.
