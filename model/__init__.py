@@ -1,0 +1,1 @@
+"""Cottontail-TR reference model."""
