@@ -1,0 +1,31 @@
+# Tools of the flow
+
+# Threads and cores of every tool run
+THREADS ?= 4
+CORES ?= 0-3
+PINNED = taskset -c $(CORES)
+
+# Synthesis: tools/synth.tcl takes -level, -sdc, -out, -blackbox and -views
+SYNTH = $(PINNED) gatesyn tools/synth.tcl -threads $(THREADS)
+
+# Place and route: $(call pnr,SCRIPT,LOG) runs one stage in its own session
+pnr = $(PINNED) laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1)
+
+# Simulation
+SIMULATOR = poppy
+
+# Equivalence of a netlist with stitched scan chains against the RTL:
+# $(call equivalence,TOP,NETLIST,STAGES,CLOCKS,LIBS,FOLDER)
+define equivalence
+mkdir -p $(6)
+$(PINNED) gatesyn ref --threads $(THREADS) --top $(1) -I rtl $(addprefix --lib ,$(5)) \
+	--remove-port scan_out --findings $(6)/ref.found -o $(6)/ref.v $(sort $(wildcard rtl/*.v))
+$(PYTHON) tools/equiv_job.py --top $(1) --reference $(6)/ref.v --netlist $(2) --stages $(3) \
+	$(addprefix --clock ,$(4)) $(addprefix --lib ,$(5)) --threads $(THREADS) --out $(6)
+cd "$$(realpath $(6))" && $(PINNED) eqcheck --config job.yaml
+endef
+
+# Open tools
+OPENROAD = QT_QPA_PLATFORM=offscreen $(PINNED) openroad -threads $(THREADS) -no_splash -exit
+SIGNOFF = signoff
+PYTHON = python3
