@@ -1,0 +1,53 @@
+# Cottontail-TR build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci-flow
+
+include tools/tools.mk
+
+BUILD := build
+RTL := $(wildcard rtl/*.v rtl/*.vh)
+
+# Platform
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LANE_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(firstword $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
+
+# Levels
+TOP_DIR := $(BUILD)/cottontail_tr
+TOP_SDC ?= constraints/cottontail_tr_func.sdc
+TOP_NETLIST := $(TOP_DIR)/synth/cottontail_tr.v
+
+include flow/tr_lane.mk
+-include flow/cottontail_tr.mk
+
+# Top synthesis, with the hardened lane as a black box timed by its slow view
+.PHONY: synth-top
+synth-top: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(RTL) $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/views/tr_lane_SS.lib
+	@mkdir -p $(@D)
+	$(SYNTH) -level cottontail_tr -sdc $(TOP_SDC) -blackbox tr_lane \
+		-views $(LANE_DIR)/views/tr_lane_SS.lib -out $(@D) 2>&1 | tee $(@D)/synth.log
+
+# Testbench
+.PHONY: bench
+bench:
+	tb/run_bench.sh
+
+# Continuous integration
+.PHONY: ci ci-flow ci-signoff ci-early
+ci: ci-signoff ci-flow equiv-lane ci-early
+
+ci-flow: synth-lane floorplan-lane place-lane check-floorplan-lane
+
+ci-signoff:
+	$(SIGNOFF) run signoff/tr_lane.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cottontail_tr.toml --only lock,design,bench
+
+ci-early: $(LANE_DIR)/place/tr_lane.odb $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/tr_lane.toml --early $(LANE_DIR)/place/tr_lane.def
+	$(SIGNOFF) run signoff/cottontail_tr.toml --early $(TOP_NETLIST)

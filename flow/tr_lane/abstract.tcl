@@ -1,0 +1,34 @@
+# Lane views for the top
+
+source [file dirname [info script]]/settings.tcl
+set views_dir $build_dir/views
+file mkdir $views_dir
+read_db $build_dir/place/$design.odb
+
+# Write the abstract once, from the placed lane
+if {$::env(VIEW) eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    exit
+}
+
+# Drop the driving cells, which the timing model would count into every arc, and the
+# derates, which the top applies to the model again
+set corner $::env(VIEW)
+read_libraries $corner
+set source [open $::env(SDC)]
+set text [string map {"\\\n" " "} [read $source]]
+close $source
+set copy [open $views_dir/${design}_${corner}.sdc w]
+foreach line [split $text \n] {
+    if {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} {
+        puts $copy $line
+    }
+}
+close $copy
+read_sdc $views_dir/${design}_${corner}.sdc
+
+# Time the placed wires of this corner alone, without derates, and write its model
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib

@@ -1,0 +1,98 @@
+# Lane placement
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/scan.tcl
+
+# Read the grid and the functional constraints, derates included, at the slow corner
+read_db $build_dir/pdn/$design.odb
+read_libraries SS
+sta::with_output_to_variable sdc_messages { read_sdc $::env(SDC) }
+puts -nonewline $sdc_messages
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Fence the capture row along the south pins. The placer closes a region to all other
+# cells, so the FIFO, columns and detector are led by the pin order alone.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set capture_top [expr {[$core yMin] + $capture_rows * [$site getHeight]}]
+set region [odb::dbRegion_create $block capture]
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $capture_top
+$region setRegionType EXCLUSIVE
+set captured 0
+foreach inst [$block getInsts] {
+    if {[string match u_capture.* [string map {\\ {}} [$inst getName]]]} {
+        $region addInst $inst
+        incr captured
+    }
+}
+puts "Capture row: $captured registers in the $capture_rows southmost rows"
+
+# Place once for the scan order, then stitch
+global_placement -density $place_density -random_seed $place_seed
+stitch_scan_chains $scan_chains
+
+# Place again for timing, repair and legalize
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+
+# Report placed timing
+set reports $build_dir/place
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/hold.txt
+sta::with_output_to_variable summary {
+    report_wns
+    report_tns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_design_area
+}
+puts $summary
+set file [open $reports/summary.txt w]
+puts $file $summary
+close $file
+
+# Fail on unmatched constraints, unconstrained endpoints, illegal macros and open supplies
+set faults {}
+foreach line [split $sdc_messages \n] {
+    if {[regexp {not found|does nothing|matches nothing} $line]} {
+        lappend faults "constraint: $line"
+    }
+}
+sta::with_output_to_variable setup_messages { check_setup -verbose -unconstrained_endpoints }
+if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_messages -> count]} {
+    puts $setup_messages
+    lappend faults "$count unconstrained endpoints"
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![$inst isFixed]} {
+        lappend faults "macro [$inst getName] is not fixed"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend faults "supply [$inst getName]/[[$iterm getMTerm] getName] is open"
+        }
+    }
+}
+foreach fault [lrange $faults 0 49] {
+    puts "ERROR: $fault"
+}
+if {[llength $faults]} {
+    puts "ERROR: [llength $faults] faults in the placed lane"
+    exit 1
+}
+
+# Save the stage
+write_db $build_dir/place/$design.odb
+write_def $build_dir/place/$design.def
+write_verilog $build_dir/place/$design.v
