@@ -33,10 +33,13 @@ $(TOP_NETLIST): $(RTL) $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/views/tr_lane_SS.l
 	$(SYNTH) -level cottontail_tr -sdc $(TOP_SDC) -blackbox tr_lane \
 		-views $(LANE_DIR)/views/tr_lane_SS.lib -out $(@D) 2>&1 | tee $(@D)/synth.log
 
-# Testbench
-.PHONY: bench
+# Testbench, and the four-state check of the reset state
+.PHONY: bench four-state
 bench:
 	tb/run_bench.sh
+
+four-state:
+	$(FOUR_STATE)
 
 # Continuous integration
 .PHONY: ci ci-flow ci-signoff ci-early

@@ -109,6 +109,7 @@
   "bench": {
     "top": "cottontail_tr_tb",
     "files": [
+      "tb/models/sram_model.v",
       "tb/models/fakeram_256x64.v",
       "tb/models/fakeram7_256x32.v",
       "tb/cottontail_tr_tb.sv"

@@ -64,6 +64,7 @@
       "rtl/ahb_bridge.v",
       "rtl/ahb_slave.v",
       "rtl/cottontail_tr.v",
+      "tb/models/sram_model.v",
       "tb/models/fakeram_256x64.v",
       "tb/models/fakeram7_256x32.v",
       "tb/cottontail_tr_tb.sv"
