@@ -8,8 +8,9 @@ PINNED = taskset -c $(CORES)
 # Synthesis: tools/synth.tcl takes -level, -sdc, -out, -blackbox and -views
 SYNTH = $(PINNED) gatesyn tools/synth.tcl -threads $(THREADS)
 
-# Place and route: $(call pnr,SCRIPT,LOG) runs one stage in its own session
-pnr = $(PINNED) laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1)
+# Place and route: $(call pnr,SCRIPT,LOG) runs one stage in its own session, with the
+# hooks that give the layout scripts this tool's own options
+pnr = PNR_HOOKS=tools/pnr_hooks.tcl $(PINNED) laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1)
 
 # Simulation
 SIMULATOR = poppy
@@ -29,3 +30,6 @@ endef
 OPENROAD = QT_QPA_PLATFORM=offscreen $(PINNED) openroad -threads $(THREADS) -no_splash -exit
 SIGNOFF = signoff
 PYTHON = python3
+
+# Four-state simulation of the reset state
+FOUR_STATE = tools/four_state.sh
