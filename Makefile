@@ -23,6 +23,7 @@ TOP_NETLIST := $(TOP_DIR)/synth/cottontail_tr.v
 
 include flow/tr_lane.mk
 -include flow/cottontail_tr.mk
+include checks/checks.mk
 
 # Top synthesis, with the hardened lane as a black box timed by its slow view
 .PHONY: synth-top
@@ -42,14 +43,19 @@ four-state:
 	$(FOUR_STATE)
 
 # Continuous integration
-.PHONY: ci ci-flow ci-signoff ci-early
-ci: ci-signoff ci-flow equiv-lane ci-early
+.PHONY: ci ci-flow ci-signoff-lane ci-signoff-top ci-early
+ci:
+	tests/ci.sh
 
 ci-flow: synth-lane floorplan-lane place-lane check-floorplan-lane
 
-ci-signoff:
-	$(SIGNOFF) run signoff/tr_lane.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/cottontail_tr.toml --only lock,design,bench
+CI_CHECKS ?= lock,design,bench
+
+ci-signoff-lane:
+	$(SIGNOFF) run signoff/tr_lane.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_tr_lane
+
+ci-signoff-top:
+	$(SIGNOFF) run signoff/cottontail_tr.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_cottontail_tr
 
 ci-early: $(LANE_DIR)/place/tr_lane.odb $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/tr_lane.toml --early $(LANE_DIR)/place/tr_lane.def
