@@ -33,11 +33,7 @@ def lane_of(pin, lanes):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--flat", required=True, help="folder of the flat timing sessions")
-    parser.add_argument("--flat-json", required=True)
-    parser.add_argument("--corner", action="append", required=True)
-    parser.add_argument("--json", required=True)
+    parser = report.flat_parser()
     args = parser.parse_args()
 
     check = report.Check("clocks", "clocks", args.json)
@@ -48,13 +44,8 @@ def main():
 def run(args, check):
     figures = check.figures
     fail = check.fail
-    if not os.path.isfile(args.flat_json):
-        fail(f"missing {args.flat_json}: run the flat timing check first")
-    flat = json.load(open(args.flat_json))
-    if "error" in flat or "sessions" not in flat:
-        fail(f"the flat timing run did not finish: {flat.get('error', 'no sessions')}")
+    flat = report.load_flat(args, check)
     lanes = flat["instances"]
-    figures["inputs"] = flat["inputs"]
     if flat["clocks"] != "propagated":
         print("note: the layout has no clock tree yet, so these figures are those of unbuffered clock nets")
     figures["tree_built"] = flat["clocks"] == "propagated"

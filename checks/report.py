@@ -47,3 +47,25 @@ class Check:
         except Exception as error:
             traceback.print_exc()
             self.fail(f"crashed: {type(error).__name__}: {error}")
+
+
+def flat_parser():
+    """Command line of a check that reads the flat timing sessions."""
+    import argparse
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flat", required=True, help="folder of the flat timing sessions")
+    parser.add_argument("--flat-json", required=True)
+    parser.add_argument("--corner", action="append", required=True)
+    parser.add_argument("--json", required=True)
+    return parser
+
+
+def load_flat(args, check):
+    """Figures of the flat timing run, or a failure when it did not finish."""
+    if not os.path.isfile(args.flat_json):
+        check.fail(f"missing {args.flat_json}: run the flat timing check first")
+    flat = json.load(open(args.flat_json))
+    if "error" in flat or "sessions" not in flat:
+        check.fail(f"the flat timing run did not finish: {flat.get('error', 'no sessions')}")
+    check.figures["inputs"] = flat["inputs"]
+    return flat
