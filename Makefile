@@ -49,13 +49,15 @@ ci:
 
 ci-flow: synth-lane floorplan-lane place-lane check-floorplan-lane
 
-CI_CHECKS ?= lock,design,bench
+# The top's bench exercises every lane, so coverage and mutants run there over all the RTL
+CI_CHECKS_LANE ?= lock,design,bench
+CI_CHECKS_TOP ?= lock,design,bench,coverage,mutants
 
 ci-signoff-lane:
-	$(SIGNOFF) run signoff/tr_lane.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_tr_lane
+	$(SIGNOFF) run signoff/tr_lane.toml --only $(CI_CHECKS_LANE) --out $(BUILD)/signoff/ci_tr_lane
 
 ci-signoff-top:
-	$(SIGNOFF) run signoff/cottontail_tr.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_cottontail_tr
+	$(SIGNOFF) run signoff/cottontail_tr.toml --only $(CI_CHECKS_TOP) --out $(BUILD)/signoff/ci_cottontail_tr
 
 ci-early: $(LANE_DIR)/place/tr_lane.odb $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/tr_lane.toml --early $(LANE_DIR)/place/tr_lane.def
