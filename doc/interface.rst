@@ -157,7 +157,9 @@ Top ports
      - 32
      - ``hclk``
      - output 1.6 ns
-     - read data
+     - read data. It is zero while the bus reset acts and changes only in the last cycle
+       of an OKAY read, so it holds the last read data through writes, ERROR responses,
+       wait states and idle cycles
    * - ``hresp``
      - out
      - 1
