@@ -8,11 +8,19 @@ LANE_ENV = LANE_DIR=$(LANE_DIR) NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC)
 LANE_CORNERS := SS TT FF
 LANE_VIEWS := $(LANE_DIR)/views/tr_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views/tr_lane_$(corner).lib)
 
-.PHONY: synth-lane floorplan-lane place-lane abstract-lane equiv-lane check-floorplan-lane
+LANE_STAGE_SCRIPTS := $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/report.tcl tools/pnr_hooks.tcl
+LANE_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT ?= klayout
+
+.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane gds-lane abstract-lane views-lane equiv-lane check-floorplan-lane
 synth-lane: $(LANE_NETLIST)
 floorplan-lane: $(LANE_DIR)/pdn/tr_lane.odb
 place-lane: $(LANE_DIR)/place/tr_lane.odb $(LANE_DIR)/place/tr_lane.png
+cts-lane: $(LANE_DIR)/cts/tr_lane.odb
+route-lane: $(LANE_DIR)/final/tr_lane.odb $(LANE_DIR)/final/tr_lane.png
+gds-lane: $(LANE_DIR)/views/tr_lane.gds
 abstract-lane: $(LANE_VIEWS)
+views-lane: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds
 equiv-lane: $(LANE_DIR)/equiv/report.json
 
 # Synthesis
@@ -32,8 +40,37 @@ $(LANE_DIR)/pdn/tr_lane.odb: $(LANE_DIR)/floorplan/tr_lane.odb $(LANE_FLOW)/pdn.
 $(LANE_DIR)/place/tr_lane.odb: $(LANE_DIR)/pdn/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan.tcl $(LANE_FLOW)/settings.tcl
 	$(LANE_ENV) $(call pnr,$(LANE_FLOW)/place.tcl,$(LANE_DIR)/logs/place.log)
 
-$(LANE_DIR)/place/tr_lane.png: $(LANE_DIR)/place/tr_lane.odb $(LANE_FLOW)/image.tcl
-	$(LANE_ENV) IMAGE=$@ $(OPENROAD) $(LANE_FLOW)/image.tcl
+# Pictures of a stage, drawn from its DEF
+$(LANE_DIR)/%/tr_lane.png: $(LANE_DIR)/%/tr_lane.odb $(LANE_FLOW)/image.tcl
+	$(LANE_ENV) STAGE=$* IMAGE=$@ $(OPENROAD) $(LANE_FLOW)/image.tcl
+
+# Clock trees, with the capture row on an early branch, and repair at both corners
+$(LANE_DIR)/cts/tr_lane.odb: $(LANE_DIR)/place/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/cts.tcl $(LANE_STAGE_SCRIPTS)
+	$(LANE_ENV) $(call pnr,$(LANE_FLOW)/cts.tcl,$(LANE_DIR)/logs/cts.log)
+
+# Global routing with repair, then detailed routing
+$(LANE_DIR)/route/tr_lane.odb: $(LANE_DIR)/cts/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/route.tcl $(LANE_STAGE_SCRIPTS)
+	$(LANE_ENV) $(call pnr,$(LANE_FLOW)/route.tcl,$(LANE_DIR)/logs/route.log)
+
+# Repair of the last violations on the extracted routes
+$(LANE_DIR)/eco/tr_lane.odb: $(LANE_DIR)/route/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/eco.tcl $(LANE_STAGE_SCRIPTS)
+	$(LANE_ENV) $(call pnr,$(LANE_FLOW)/eco.tcl,$(LANE_DIR)/logs/eco.log)
+
+# Fill, final checks, and the final database, DEF, netlist, SPEF and SDC
+$(LANE_DIR)/final/tr_lane.odb: $(LANE_DIR)/eco/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/finish.tcl $(LANE_STAGE_SCRIPTS)
+	$(LANE_ENV) $(call pnr,$(LANE_FLOW)/finish.tcl,$(LANE_DIR)/logs/finish.log)
+
+# GDS of the finished lane, merged with the cells' layouts. The technology file is
+# written beside the DEF, since its LEF paths count from the DEF's folder.
+$(LANE_DIR)/views/tr_lane.gds: $(LANE_DIR)/final/tr_lane.odb
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+		--output $(LANE_DIR)/final/klayout.lyt --reference-dir $(LANE_DIR)/final \
+		--lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(LANE_CELL_LEFS)
+	$(KLAYOUT) -zz -rd design_name=tr_lane -rd in_def=$(LANE_DIR)/final/tr_lane.def \
+		-rd in_files="$(LANE_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(LANE_DIR)/final/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE_DIR)/logs/gds.log
 
 # Floorplan and scan targets of the placed lane
 check-floorplan-lane: $(LANE_DIR)/place/tr_lane.odb
@@ -41,12 +78,12 @@ check-floorplan-lane: $(LANE_DIR)/place/tr_lane.odb
 		--floorplan $(LANE_DIR)/floorplan/tr_lane.def --placed $(LANE_DIR)/place/tr_lane.def \
 		--lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(LANE_CELL_LEFS))
 
-# Views for the top, one session a corner
-$(LANE_DIR)/views/tr_lane.lef: $(LANE_DIR)/place/tr_lane.odb $(LANE_FLOW)/abstract.tcl
+# Views of the finished lane for the top, one session a corner
+$(LANE_DIR)/views/tr_lane.lef: $(LANE_DIR)/final/tr_lane.odb $(LANE_FLOW)/abstract.tcl
 	@mkdir -p $(@D)
 	$(LANE_ENV) VIEW=lef $(call pnr,$(LANE_FLOW)/abstract.tcl,$(LANE_DIR)/logs/views_lef.log)
 
-$(LANE_DIR)/views/tr_lane_%.lib: $(LANE_DIR)/place/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/abstract.tcl
+$(LANE_DIR)/views/tr_lane_%.lib: $(LANE_DIR)/final/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/abstract.tcl
 	@mkdir -p $(@D)
 	$(LANE_ENV) VIEW=$* $(call pnr,$(LANE_FLOW)/abstract.tcl,$(LANE_DIR)/logs/views_$*.log)
 

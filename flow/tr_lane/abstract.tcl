@@ -3,9 +3,9 @@
 source [file dirname [info script]]/settings.tcl
 set views_dir $build_dir/views
 file mkdir $views_dir
-read_db $build_dir/place/$design.odb
+read_db $build_dir/final/$design.odb
 
-# Write the abstract once, from the placed lane
+# Write the abstract once, from the finished lane
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     exit
@@ -25,10 +25,10 @@ foreach line [split $text \n] {
     }
 }
 close $copy
-read_sdc $views_dir/${design}_${corner}.sdc
 
-# Time the placed wires of this corner alone, without derates, and write its model
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# Time the extracted wires at this corner alone, without derates, and write its model
+read_spef $build_dir/final/$design.spef
+set ::clock_tree_built 1
+read_sdc $views_dir/${design}_${corner}.sdc
+set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib

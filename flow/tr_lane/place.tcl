@@ -36,8 +36,49 @@ puts "Capture row: $captured registers in the $capture_rows southmost rows"
 global_placement -density $place_density -random_seed $place_seed
 stitch_scan_chains $scan_chains
 
-# Place again for timing, repair and legalize
+# Place again for timing
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+
+# Buffer the ports. buffer_ports leaves out the clocks and the scan inputs, which the
+# functional constraints hold constant, so these get their buffers one by one and are
+# kept from later repairs, which would take them out again.
+buffer_ports -inputs -outputs
+set clock_ports [concat [dict keys $scan_chains] scan_clk]
+set port_buffers {}
+foreach port $clock_ports {
+    set buffer [insert_buffer -net $port -buffer_cell $clock_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered]
+    set_dont_touch $buffer
+    dict set port_buffers $port [$block findInst [get_full_name $buffer]]
+}
+foreach index [concat {*}[dict values $scan_chains]] {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set buffer [insert_buffer -net [[$port getNet] getName] -buffer_cell $port_buffer \
+        -buffer_name scan_in_${index}_port_buffer -net_name scan_in_${index}_buffered]
+    set_dont_touch $buffer
+}
+
+# Put each functional clock's port buffer and clock mux beside its pin, so that the
+# tree starts there. A south pin's cells go just north of the capture row.
+foreach clock [dict keys $scan_chains] {
+    set pin [[$block findBTerm $clock] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] < [$core yMin]} {
+        set y $capture_top
+    } else {
+        set y [expr {[$core yMax] - [$site getHeight]}]
+    }
+    set buffer [dict get $port_buffers $clock]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set mux [$iterm getInst]
+        }
+    }
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+    $mux setLocation $x $y
+    puts "Clock $clock: [[$buffer getMaster] getName] and [[$mux getMaster] getName] at the pin"
+}
+
+# Repair and legalize
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,12 +1,12 @@
 # Scan insertion
 
-# Find the scan twin of a flop, or none for a synchronizer flop
+# Find the scan twin of a flop, or none for a reset synchronizer flop
 proc scan_twin {inst} {
     set master [[$inst getMaster] getName]
     if {![string match DFF* $master]} {
         return ""
     }
-    if {[string match *synchronizer* [[$inst getModule] getName]]} {
+    if {[string match reset_synchronizer* [[$inst getModule] getName]]} {
         return ""
     }
     if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master -> edge drive flavour]} {
@@ -15,7 +15,7 @@ proc scan_twin {inst} {
     return [[ord::get_db] findMaster SDF${edge}x${drive}_$flavour]
 }
 
-# Swap every flop outside the synchronizers for its scan twin
+# Swap every flop outside the reset synchronizers for its scan twin
 proc swap_scan_flops {} {
     set block [ord::get_db_block]
     set scan_enable [$block findNet scan_en]
@@ -31,23 +31,45 @@ proc swap_scan_flops {} {
             continue
         }
 
-        # Note the connections, then replace the cell under the same name
+        # Note the connections, then replace the cell under the same name and module.
+        # A flop inside a kept module also sits on that module's port nets.
         set name [$inst getName]
+        set module [$inst getModule]
         set nets {}
         foreach term {CLK D QN} {
-            dict set nets $term [[$inst findITerm $term] getNet]
+            set iterm [$inst findITerm $term]
+            dict set nets $term [list [$iterm getNet] [$iterm getModNet]]
         }
         odb::dbInst_destroy $inst
-        set scan_flop [odb::dbInst_create $block $twin $name]
-        dict for {term net} $nets {
-            if {$net ne "NULL"} {
-                [$scan_flop findITerm $term] connect $net
+        set scan_flop [odb::dbInst_create $block $twin $name 0 $module]
+        dict for {term pair} $nets {
+            foreach net $pair {
+                if {$net ne "NULL"} {
+                    [$scan_flop findITerm $term] connect $net
+                }
             }
         }
         [$scan_flop findITerm SE] connect $scan_enable
         incr swapped
     }
-    puts "Scan swap: $swapped flops swapped, $skipped synchronizer flops kept"
+    puts "Scan swap: $swapped flops swapped, $skipped reset synchronizer flops kept"
+}
+
+# Find the second stage that belongs to a synchronizer's first stage, or none
+proc second_stage {block inst} {
+    set module [[$inst getModule] getName]
+    if {![string match synchronizer* $module]} {
+        return ""
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regsub {/stage1(\[\d+\])?\$} $name {/stage2\1$} partner]} {
+        return ""
+    }
+    set stage2 [$block findInst $partner]
+    if {$stage2 eq "NULL"} {
+        error "no second stage $partner for [$inst getName]"
+    }
+    return $stage2
 }
 
 # Stitch each clock domain's scan flops into chains by location
@@ -55,10 +77,24 @@ proc stitch_scan_chains {chains} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
+    # Pair each synchronizer's first stage with its second. The pair is stitched as one
+    # link, so that the first stage drives nothing but the second stage's D and SI.
+    set followers {}
+    set seconds {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set stage2 [second_stage $block $inst]
+        if {$stage2 ne ""} {
+            dict set followers $inst $stage2
+            dict set seconds $stage2 $inst
+        }
+    }
+
     # Sort the scan flops by the clock that reaches them in functional mode
     set members {}
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[dict exists $seconds $inst]} continue
         set pin [get_pins "[$inst getName]/CLK"]
         set domains [lmap clock [get_property $pin clocks] {
             set name [get_full_name $clock]
@@ -100,13 +136,26 @@ proc stitch_scan_chains {chains} {
                 if {$band % 2 == 0} {
                     set column [lreverse $column]
                 }
-                lappend order {*}$column
+                foreach flop $column {
+                    set inst [lindex $flop 0]
+                    lappend order $inst
+                    if {[dict exists $followers $inst]} {
+                        lappend order [dict get $followers $inst]
+                    }
+                }
+            }
+
+            # Check that each first stage is directly followed by its own second stage,
+            # which also keeps a chain from ending on a first stage
+            foreach inst $order next [lrange $order 1 end] {
+                if {[dict exists $followers $inst] && $next ne [dict get $followers $inst]} {
+                    error "scan chain $port: [$inst getName] is not followed by its second stage"
+                }
             }
 
             # Wire scan_in, each QN to the next SI, and the last QN to scan_out
             set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
-            foreach flop $order {
-                set inst [lindex $flop 0]
+            foreach inst $order {
                 [$inst findITerm SI] connect $previous
                 set previous [[$inst findITerm QN] getNet]
                 if {$previous eq "NULL"} {
@@ -115,7 +164,8 @@ proc stitch_scan_chains {chains} {
                 }
             }
             drive_scan_output $block $port $previous
-            puts "Scan chain $port ($clock): [llength $order] flops"
+            set pairs [llength [lmap inst $order { if {![dict exists $followers $inst]} continue; set inst }]]
+            puts "Scan chain $port ($clock): [llength $order] flops, $pairs synchronizer pairs"
         }
     }
 }

@@ -19,11 +19,29 @@ proc read_lefs {} {
     }
 }
 
-proc read_libraries {corner} {
+proc library_files {corner} {
     global lib_dir
+    set files {}
     foreach vt {RVT LVT SLVT} {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
-            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+            lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+        }
+    }
+    return $files
+}
+
+proc read_libraries {corner} {
+    foreach file [library_files $corner] {
+        read_liberty $file
+    }
+}
+
+# Load several corners into one session, the slow one first
+proc read_corner_libraries {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [library_files $corner] {
+            read_liberty -corner $corner $file
         }
     }
 }
@@ -47,12 +65,42 @@ set scan_chains {
     core_clk {1 2 3}
 }
 
-# Routing
-set signal_layers M2-M6
-set clock_layers M5-M6
-set top_routing_layer M6
-
 # Placement
 set place_density 0.68
 set capture_rows 6
 set place_seed 1
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Clock trees
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set capture_registers {u_capture.word*}
+set capture_group_size 33
+
+proc clock_tree_options {} {
+    return {}
+}
+
+# Timing repair
+set timing_corners {SS FF}
+set hold_margin 10
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M5-M6
+set top_routing_layer M6
+set route_adjustment 0.25
+set route_iterations 64
+
+# Finish
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# Let the place-and-route tool's hooks replace the procedures above
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
