@@ -3,7 +3,7 @@ design = "designs/tr_lane.json"
 
 [files]
 synth = "build/tr_lane/synth/tr_lane.v"
-def = "build/tr_lane/place/tr_lane.def"
+def = "build/tr_lane/final/tr_lane.def"
 gds = "build/tr_lane/views/tr_lane.gds"
 
 # Modes
@@ -47,6 +47,12 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# The capture row hangs on an early branch of the lane_clk tree, so that clock arrival
+# minus data arrival at the capture flops stays near zero for the ADC window at the pins
+[[timing.offset]]
+name = ["u_capture.word*", "u_capture.word_rst_n"]
+reason = "capture flops clocked early on purpose for pin timing of the ADC window"
 
 # Clock-domain crossings
 [[crossing]]
