@@ -321,6 +321,33 @@ def main():
                     stack.append(pin_nets[owner].get("Y"))
         return followers, reached
 
+    # Follow a flop's D input back through buffers and inverters to the flop that drives it
+    def data_source(flop):
+        net = pin_nets[flop].get("D")
+        for _ in range(8):
+            owner, pin = drivers.get(net, (None, None))
+            if owner is None or owner == "PIN":
+                return None
+            master = placed["components"][owner]["master"]
+            if master.startswith(("BUF", "INV")):
+                net = pin_nets[owner].get("A")
+                continue
+            return owner if master.startswith(("SDF", "DFF")) else None
+        return None
+
+    # Pair each synchronizer's first stage with the second stage that it feeds
+    def synchronizer_of(flop):
+        head = flop.rsplit("/", 1)[0] if "/" in flop else ""
+        return head if re.search(r"(^|\.)u_\w*sync\w*$", head) and "reset" not in head else None
+
+    second_of = {}
+    for name in placed["components"]:
+        sync = synchronizer_of(name)
+        source = data_source(name) if sync else None
+        if source and synchronizer_of(source) == sync:
+            second_of[source] = name
+    first_stages = set(second_of)
+
     scan_flops = {name for name, component in placed["components"].items() if component["master"].startswith("SDF")}
     plain_flops = {name for name, component in placed["components"].items() if component["master"].startswith("DFF")}
     members = {}
@@ -343,11 +370,16 @@ def main():
             report.check(set(domains) == {clock}, f"chain {port} stays in {clock} ({dict(domains)})")
             for flop in chain:
                 members[flop] = members.get(flop, 0) + 1
+            unpaired = [flop for position, flop in enumerate(chain) if flop in first_stages
+                        and (position + 1 == len(chain) or chain[position + 1] != second_of[flop])]
+            report.check(not unpaired, f"chain {port}: every synchronizer first stage is followed by its second stage"
+                         f" ({len([flop for flop in chain if flop in first_stages])} pairs"
+                         + (f", {len(unpaired)} not, such as {unpaired[0]})" if unpaired else ")"))
     report.check(set(members) == scan_flops and all(count == 1 for count in members.values()),
                  f"every one of {len(scan_flops)} scan flops is in exactly one chain ({len(members)} chained)")
-    report.check(all("/" in name for name in plain_flops),
-                 f"the {len(plain_flops)} flops without scan are all synchronizer flops")
-    report.check(not any(flop in members for flop in plain_flops), "no chain passes a synchronizer")
+    report.check(all(re.search(r"reset_sync\w*/", name) for name in plain_flops),
+                 f"the {len(plain_flops)} flops without scan are all reset synchronizer flops")
+    report.check(bool(first_stages), f"{len(first_stages)} synchronizer first stages found in the netlist")
 
     # Columns west to east in sample order, FIFO south of them, detector north
     def centre(pattern):
