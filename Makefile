@@ -59,6 +59,6 @@ ci-signoff-lane:
 ci-signoff-top:
 	$(SIGNOFF) run signoff/cottontail_tr.toml --only $(CI_CHECKS_TOP) --out $(BUILD)/signoff/ci_cottontail_tr
 
-ci-early: $(LANE_DIR)/place/tr_lane.odb $(TOP_NETLIST)
+ci-early: $(LANE_DIR)/place/tr_lane.odb $(LANE_VIEWS) $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/tr_lane.toml --early $(LANE_DIR)/place/tr_lane.def
 	$(SIGNOFF) run signoff/cottontail_tr.toml --early $(TOP_NETLIST)

@@ -51,7 +51,7 @@ load_ff = 10
 # The capture row hangs on an early branch of the lane_clk tree, so that clock arrival
 # minus data arrival at the capture flops stays near zero for the ADC window at the pins
 [[timing.offset]]
-name = ["u_capture.word*", "u_capture.word_rst_n"]
+name = ["u_capture.word*"]
 reason = "capture flops clocked early on purpose for pin timing of the ADC window"
 
 # Clock-domain crossings

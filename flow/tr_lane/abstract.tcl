@@ -12,7 +12,9 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # Drop the driving cells, which the timing model would count into every arc, and the
-# derates, which the top applies to the model again
+# derates, which the top applies to the model again. Drop the case analysis on the scan
+# ports too and time scan_clk apart from the functional clocks, so that the model keeps
+# the scan arcs that the top times in shift mode.
 set corner $::env(VIEW)
 read_libraries $corner
 set source [open $::env(SDC)]
@@ -20,10 +22,17 @@ set text [string map {"\\\n" " "} [read $source]]
 close $source
 set copy [open $views_dir/${design}_${corner}.sdc w]
 foreach line [split $text \n] {
-    if {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} {
-        puts $copy $line
+    if {[regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} {
+        continue
     }
+    if {[regexp {^\s*set_case_analysis\M.*scan_} $line]} {
+        continue
+    }
+    puts $copy $line
 }
+puts $copy "create_clock -name scan_clk -period 10000 \[get_ports scan_clk\]"
+puts $copy "set_clock_groups -physically_exclusive -group scan_clk -group {lane_clk core_clk}"
+puts $copy "set_input_delay -clock scan_clk 5000 \[get_ports scan_in\]"
 close $copy
 
 # Time the extracted wires at this corner alone, without derates, and write its model
