@@ -8,6 +8,19 @@ SHELL := bash
 include tools/tools.mk
 
 BUILD := build
+
+# Content stamps: a stage depends on the hash of each input, which changes only with its
+# content, so a new date alone redoes nothing
+STAMPS := $(BUILD)/stamps
+content = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if [ ! -f $@ ]; then mv $@.new $@; touch -r $* $@; elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
 RTL := $(wildcard rtl/*.v rtl/*.vh)
 
 # Platform
@@ -29,7 +42,7 @@ include checks/checks.mk
 .PHONY: synth-top
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(RTL) $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/views/tr_lane_SS.lib
+$(TOP_NETLIST): $(call content,$(RTL) $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/views/tr_lane_SS.lib)
 	@mkdir -p $(@D)
 	$(SYNTH) -level cottontail_tr -sdc $(TOP_SDC) -blackbox tr_lane \
 		-views $(LANE_DIR)/views/tr_lane_SS.lib -out $(@D) 2>&1 | tee $(@D)/synth.log
