@@ -47,6 +47,23 @@ $(TOP_NETLIST): $(call content,$(RTL) $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/vie
 	$(SYNTH) -level cottontail_tr -sdc $(TOP_SDC) -blackbox tr_lane \
 		-views $(LANE_DIR)/views/tr_lane_SS.lib -out $(@D) 2>&1 | tee $(@D)/synth.log
 
+# Whole sign-off of both levels from a clean checkout, then the project's own checks.
+# Every step runs even when an earlier one fails, and the target fails at the end.
+.PHONY: signoff signoff-lane signoff-top
+signoff:
+	@failed=""; \
+	for target in signoff-lane signoff-top checks; do \
+		echo "== $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff-lane: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds
+	$(SIGNOFF) run signoff/tr_lane.toml
+
+signoff-top: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cottontail_tr.gds
+	$(SIGNOFF) run signoff/cottontail_tr.toml
+
 # Testbench, and the four-state check of the reset state
 .PHONY: bench four-state
 bench:

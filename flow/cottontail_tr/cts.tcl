@@ -1,0 +1,228 @@
+# Top clock trees
+
+source [file dirname [info script]]/stage.tcl
+open_corners place 0
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock net before the tree is built
+# The tree builder puts SRAMs and lanes on one macro tree and clocks the SRAMs far
+# from the registers that drive them, which costs hundreds of hold buffers.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set pin [$inst findITerm clk]
+    lappend srams [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+}
+puts "Clock tree: [llength $srams] SRAM clock pins taken off their net"
+
+# Find the clock mux behind a clock port
+proc clock_mux_of {port} {
+    global block
+    set net [[$block findBTerm $port] getNet]
+    set cells [lsort -unique [lmap iterm [$net getITerms] { $iterm getInst }]]
+    if {[llength $cells] != 1} {
+        error "$port drives [llength $cells] cells, not its clock mux alone"
+    }
+    lindex $cells 0
+}
+
+# Move the core_clk and hclk muxes next to their ports
+# Global placement puts each mux at the middle of its thousands of registers, and the
+# port's weak driver then takes 100 ps and the mux 400 ps on the long wire at SS.
+set core [$block getCoreArea]
+foreach port {core_clk hclk} {
+    set mux [clock_mux_of $port]
+    lassign [[$block findBTerm $port] getFirstPinLocation] - x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
+    $mux setLocation $x $y
+    puts [format "Clock tree: %s mux %s moved to (%.2f %.2f)" $port [$mux getName] \
+        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+detailed_placement
+
+# Build the trees on M5 and above with strong LVT buffers, balanced against the lanes'
+# clock latency from their views
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}[clock_tree_options]
+
+# Join the loads of a port straight to it again, removing the tree buffers between them
+proc unbuffer_port {port} {
+    global block
+    set port_net [[$block findBTerm $port] getNet]
+    set buffers {}
+    set sinks {}
+    set nets [list $port_net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    puts "Clock tree: $port joined to [llength $sinks] pins directly, [llength $buffers] buffers removed"
+}
+
+# Take the tree buffers off the lane clocks again
+# Each lane clock runs a few microns from its port to its lane pin, beside the ADC data
+# that is timed against the port. The tree builder can place no buffer there and leads
+# the clock round the lane to one, which delays the lane's capture window by 90 ps.
+for {set lane 0} {$lane < 8} {incr lane} {
+    unbuffer_port "lane_clk\[$lane\]"
+}
+
+# Take the tree buffers off the clock ports too, whose only load is the mux beside them
+# The builder puts three buffers in series there, 45 ps at SS that count against the 350 ps
+# of the lanes' core_clk pins. Each clock port gets one strong buffer below instead.
+unbuffer_port core_clk
+unbuffer_port hclk
+
+# Give each input port that meets logic a buffer of its own, a strong one for the clocks
+# The ADC ports are left as they are. Each lies straight under its lane pin, which the
+# lane buffers inside, and no row lies between them for a buffer at the top.
+proc on_lane_south_edge {iterm} {
+    set inst [$iterm getInst]
+    expr {[[$inst getMaster] getName] eq "tr_lane" && [[[$iterm getMTerm] getBBox] yMin] == 0}
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set buffered {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [on_lane_south_edge $iterm]} continue
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} continue
+    set name [$port getName]
+    set master [expr {$name in {core_clk hclk} ? $clock_buffer : $port_buffer}]
+    lassign [$port getFirstPinLocation] - x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($dbu)}]
+    set base [regsub -all {[][]} $name _]
+    insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_ports $name]] -location [list $x $y] \
+        -buffer_name port_buffer_$base -net_name port_net_$base
+    lappend buffered $name
+}
+detailed_placement
+puts "Port buffers: [llength $buffered] ports buffered, such as [lrange $buffered 0 7]"
+
+# Find the ungated leaves of a tree, the nets that drive register clock pins and are
+# reached from the root through buffers and inverters alone
+proc ungated_leaves {root_name} {
+    global block
+    set leaves {}
+    set names [list $root_name]
+    while {[llength $names]} {
+        set names [lassign $names name]
+        set net [$block findNet $name]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend names [[$output getNet] getName]
+                }
+            } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Give the driver location of a net
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return ""
+}
+
+# Hang each SRAM on the register tree through a buffer of its own, a copy of the leaf buffer
+# nearest to its clock pin driven from the same net
+# Joined straight to a leaf net, an SRAM pin 50 um from the leaf buffer slowed the clock edge
+# at that leaf's far registers past the 60 ps that sign-off allows at TT.
+set leaves {}
+set count 0
+foreach sram $srams {
+    lassign $sram inst root_name
+    if {![dict exists $leaves $root_name]} {
+        dict set leaves $root_name [ungated_leaves $root_name]
+    }
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] - pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach net [dict get $leaves $root_name] {
+        set location [driver_location $net]
+        if {$location eq ""} continue
+        set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no register leaf of $root_name for [$inst getName]"
+    }
+    set leaf_buffer [[lindex [lmap iterm [$best getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getInst]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$count]
+    set net [odb::dbNet_create $block sram_clock_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {min(max(int($pin_x), [$core xMin]), [$core xMax])}] \
+        [expr {min(max(int($pin_y), [$core yMin]), [$core yMax])}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock tree: %s hangs on a copy of %s, %.1f um from it" [$inst getName] [$leaf_buffer getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr count
+}
+global_connect
+detailed_placement
+
+# Time against the built trees in both modes, with the port budgets counted from the mean arrival
+read_modes
+estimate_parasitics -placement
+report_stage cts_built
+
+# Repair setup at the slow corner and hold at both corners in both modes, then legalize
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_stage cts
+
+save_corners cts

@@ -1,0 +1,52 @@
+# Top routing
+
+source [file dirname [info script]]/stage.tcl
+open_corners cts 1
+set reports $build_dir/route
+file mkdir $reports
+
+# Route globally and stop on any overflow
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route {"global route: no overflow"}
+
+# Repair on the global routes and bring the routes up to date
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage global_repair {"global route: no overflow after the repairs"}
+save_corners global_repair
+
+# Stop before detailed routing unless setup and hold are nearly met on the global routes
+set setup [worst_slack max SS]
+set hold [tcl::mathfunc::min {*}[lmap scene {SS FF shift_SS shift_FF} { worst_slack min $scene }]]
+if {$setup < -$route_slack_allowance || $hold < -$route_slack_allowance} {
+    error "global routes miss by $setup ps setup and $hold ps hold, more than the $route_slack_allowance ps that detailed routing is started with"
+}
+
+# Check antennas on the global routes and repair any that the rules find
+set antennas [check_antennas]
+puts "Antenna violations on the global routes: $antennas"
+if {$antennas > 0} {
+    repair_antennas -jumper_only
+}
+
+# Route in detail up to M7 and count what is left
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_routing_layer -droute_end_iter $route_iterations
+set violations [count_drc $reports/drc_check.rpt]
+puts "Router violations after detailed routing: $violations"
+
+# Save before extraction, which drops the router's patches
+save_corners route
+
+# Time the extracted wires
+load_extracted $reports/$design.spef
+report_stage route [list "antenna violations on the global routes: $antennas" "router violations: $violations"]

@@ -8,10 +8,10 @@ that steers the fractional delay of every column. It is built in ASAP7 at 1.0 GH
 top level (`cottontail_tr`) with eight copies of one hardened lane partition (`tr_lane`),
 twelve capture RAMs and one trace RAM.
 
-![Placed top level](doc/images/cottontail_tr.png)
+![Routed top level](doc/images/cottontail_tr.png)
 
-The top level: eight lanes on the south edge, the SRAM row above them, the transmit
-corridor and the output strip to the north.
+The routed top level: eight lanes on the south edge, the SRAM row above them under the
+M4 and M6 wiring, the transmit corridor and the output strip to the north.
 
 **Status: not signed off.** The lane's whole sign-off run is open on one item (below),
 and the top's whole run has not finished yet.
