@@ -6,3 +6,4 @@ route-1,tr_lane,c0fd6ed,clock trees,22.3,0,10.0,,,29799,4869,hold is the FF corn
 route-1,tr_lane,c0fd6ed,global route,7.6,0,12.1,0,,30251,4900,after global-route repair
 route-1,tr_lane,c0fd6ed,final,12.5,0,14.2,0,0,30653,4930,filled; extracted parasitics
 signoff-1,tr_lane,14d65e0,sign-off,18.0,0,12.5,0,0,,4899,23 checks passed; sdc on lane_rst_n open
+signoff-1,cottontail_tr,fc44fb2,sign-off (unfinished),pass,0,pass,0,,,,slack 42/42 items; structure electrical clocks constrained failed
