@@ -138,6 +138,15 @@ bench run (by its ``+test=`` name) that covers each case.
      - The lane reset status is stretched to 8 lane cycles, and its synchronizers and the
        alignment-lost flag keep running during a core reset.
      - bench ``lane_reset`` (a one-word lane reset, and a lane reset inside a core reset)
+   * - L1
+     - Found when the bench first ran on the RTL. After a common lane reset the stretched
+       lane reset status clears only once the write pointers have passed the start value,
+       so the first start reads entry 0 on the second lap, which holds word 16. A bench or
+       model that expects word 0 there sees every lane one lap late.
+     - low
+     - The specification states that a start always reads the word written at a pointer
+       value that is a multiple of 16. The lanes stay aligned, and no data is lost.
+     - bench ``workload`` and every coded-data run (the sixteenth word after release)
 
 The shift-mode hold at chain hand-offs between levels was raised and not taken as a
 finding, because every lane chain has its own top-level scan port and no chain crosses a
