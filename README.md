@@ -13,8 +13,8 @@ twelve capture RAMs and one trace RAM.
 The routed top level: eight lanes on the south edge, the SRAM row above them under the
 M4 and M6 wiring, the transmit corridor and the output strip to the north.
 
-**Status: not signed off.** The lane's whole sign-off run is open on one item (below),
-and the top's whole run has not finished yet.
+**Status: not signed off.** The lane's whole sign-off run is open on one item, and the
+top's first whole run failed four checks and had not finished (see Status).
 
 ## Targets and results
 
@@ -33,7 +33,8 @@ and the top's whole run has not finished yet.
 | Top logic cells (synthesis) | about 15,000 | 10,749 | top synthesis, commit af46ded |
 | Lane start utilization | 58% | 57.8% | lane floorplan, commit af46ded |
 | SLVT share of cells | at most 35% | lane 8.6%, top 21%, 10.3% overall (placed) | own check, commit 7f15cb5 |
-| Top setup, hold, skew, IR drop (routed) | see `signoff/cottontail_tr.limits.toml` | not yet measured by a whole run | |
+| Top setup and hold, every mode and corner (routed) | at least 0 | passed, 42 of 42 items | first top sign-off run (unfinished), scripts of commit fc44fb2 |
+| Top static IR drop at the bumps, 3 mW per SRAM | 2% | 1.76% on VDD, 1.53% on VSS | same run |
 
 Figures from the lane's whole sign-off run rest on extracted parasitics. Paths through
 the SRAMs use their typical-only timing views and are estimates.
@@ -53,9 +54,13 @@ Open:
   give the ADC window at the pin to `adc_data` only, so `lane_rst_n` is judged against the
   mean clock arrival. The limit misstates the requirement, which times `lane_rst_n` in the
   same window.
-- The top's routing, GDS and whole sign-off run, and the project's own checks on the final
-  layouts of both levels (flat timing, clocks across both levels, capture table, scan
-  shift).
+- The top is routed and merged into a GDS. Its first whole sign-off run failed structure
+  (24 unread inputs), electrical (no top-level buffer on 782 ADC and lane ports), clocks
+  (one clock pin at 67.6 ps of slew at TT) and, with lane views older than commit
+  e085161, constrained in shift mode. DRC, mutants, levels and record had not finished.
+  See `runs/top_route_1.rst` and `signoff/pending`.
+- The project's own checks have run on the placed databases only, not yet on the final
+  layouts of both levels.
 - One lane mutant survives: a parity stage that a core reset always clears through the
   stage before it, because the lane's core reset lasts at least two cycles in the design.
 
