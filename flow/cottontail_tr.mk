@@ -12,22 +12,22 @@ floorplan-top: $(TOP_DIR)/floorplan/cottontail_tr.odb $(TOP_DIR)/floorplan/cotto
 place-top: $(TOP_DIR)/place/cottontail_tr.odb $(TOP_DIR)/place/cottontail_tr.png
 
 # Floorplan with lanes, SRAMs, scan flops, taps, pins, power grid and bump list
-$(TOP_DIR)/floorplan/cottontail_tr.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_SCRIPTS) \
-		$(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pdn.tcl bumps.tcl)
+$(TOP_DIR)/floorplan/cottontail_tr.odb: $(call content,$(TOP_NETLIST) $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_SCRIPTS) \
+		$(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pdn.tcl bumps.tcl))
 	@mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) $(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
 
 # Global placement with guides, scan stitching, repair and legalization
-$(TOP_DIR)/place/cottontail_tr.odb: $(TOP_DIR)/floorplan/cottontail_tr.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/place.tcl
+$(TOP_DIR)/place/cottontail_tr.odb: $(call content,$(TOP_DIR)/floorplan/cottontail_tr.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/place.tcl)
 	@mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) $(call pnr,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/logs/place.log)
 
-$(TOP_DIR)/%/cottontail_tr.png: $(TOP_DIR)/%/cottontail_tr.odb $(TOP_FLOW)/picture.tcl
+$(TOP_DIR)/%/cottontail_tr.png: $(call content,$(TOP_DIR)/%/cottontail_tr.odb $(TOP_FLOW)/picture.tcl)
 	$(TOP_ENV) STAGE=$* $(OPENROAD) $(TOP_FLOW)/picture.tcl
 
 # Small picture of the finished top for the README
 .PHONY: readme-picture
-readme-picture: $(TOP_DIR)/final/cottontail_tr.odb $(TOP_FLOW)/picture.tcl
+readme-picture: $(call content,$(TOP_DIR)/final/cottontail_tr.odb $(TOP_FLOW)/picture.tcl)
 	@mkdir -p doc/images
 	$(TOP_ENV) STAGE=final IMAGE=doc/images/cottontail_tr.png RESOLUTION=0.6 $(OPENROAD) $(TOP_FLOW)/picture.tcl
 
@@ -42,7 +42,7 @@ TOP_STAGE_SCRIPTS := $(TOP_FLOW)/design.tcl $(TOP_FLOW)/stage.tcl tools/pnr_hook
 cts-top: $(TOP_DIR)/cts/cottontail_tr.odb
 
 # Clock trees with the SRAMs hung on the register tree, and repair at both corners
-$(TOP_DIR)/cts/cottontail_tr.odb: $(TOP_DIR)/place/cottontail_tr.odb $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/cts.tcl
+$(TOP_DIR)/cts/cottontail_tr.odb: $(call content,$(TOP_DIR)/place/cottontail_tr.odb $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/cts.tcl)
 	$(TOP_STAGE_ENV) $(call pnr,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/logs/cts.log)
 
 .PHONY: route-top gds-top bumps-top
@@ -50,15 +50,15 @@ route-top: $(TOP_DIR)/final/cottontail_tr.odb $(TOP_DIR)/final/cottontail_tr.png
 gds-top: $(TOP_DIR)/views/cottontail_tr.gds
 
 # Global routing with repair, then detailed routing up to M7
-$(TOP_DIR)/route/cottontail_tr.odb: $(TOP_DIR)/cts/cottontail_tr.odb $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/route.tcl
+$(TOP_DIR)/route/cottontail_tr.odb: $(call content,$(TOP_DIR)/cts/cottontail_tr.odb $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/route.tcl)
 	$(TOP_STAGE_ENV) $(call pnr,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/logs/route.log)
 
 # Repair of the last violations on the extracted routes
-$(TOP_DIR)/eco/cottontail_tr.odb: $(TOP_DIR)/route/cottontail_tr.odb $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/eco.tcl
+$(TOP_DIR)/eco/cottontail_tr.odb: $(call content,$(TOP_DIR)/route/cottontail_tr.odb $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/eco.tcl)
 	$(TOP_STAGE_ENV) $(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/eco.log)
 
 # Fill, final checks, and the final database, DEF, netlist, SPEF and SDC
-$(TOP_DIR)/final/cottontail_tr.odb: $(TOP_DIR)/eco/cottontail_tr.odb $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/finish.tcl
+$(TOP_DIR)/final/cottontail_tr.odb: $(call content,$(TOP_DIR)/eco/cottontail_tr.odb $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/finish.tcl)
 	$(TOP_STAGE_ENV) $(call pnr,$(TOP_FLOW)/finish.tcl,$(TOP_DIR)/logs/finish.log)
 
 # GDS of the finished top, merged with the cells' and the lane's layouts. The SRAMs have
@@ -68,7 +68,7 @@ TOP_GDS_CELLS := $(LANE_GDS_CELLS) $(TOP_LANE_VIEWS)/tr_lane.gds
 TOP_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(LANE_CELL_LEFS) \
 	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef $(TOP_LANE_LEF)
 
-$(TOP_DIR)/views/cottontail_tr.gds: $(TOP_DIR)/final/cottontail_tr.odb $(TOP_LANE_VIEWS)/tr_lane.gds $(TOP_FLOW)/pins.py
+$(TOP_DIR)/views/cottontail_tr.gds: $(call content,$(TOP_DIR)/final/cottontail_tr.odb $(TOP_LANE_VIEWS)/tr_lane.gds $(TOP_FLOW)/pins.py)
 	@mkdir -p $(@D)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 		--output $(TOP_DIR)/final/klayout.lyt --reference-dir $(TOP_DIR)/final \
@@ -82,5 +82,5 @@ $(TOP_DIR)/views/cottontail_tr.gds: $(TOP_DIR)/final/cottontail_tr.odb $(TOP_LAN
 # Bump list of the static drop, kept in the repository for sign-off runs without a floorplan
 bumps-top: signoff/cottontail_tr.bumps.toml
 
-signoff/cottontail_tr.bumps.toml: $(TOP_DIR)/floorplan/cottontail_tr.odb
+signoff/cottontail_tr.bumps.toml: $(call content,$(TOP_DIR)/floorplan/cottontail_tr.odb)
 	cp $(TOP_DIR)/floorplan/bumps.toml $@

@@ -41,7 +41,7 @@ $(LANE_DIR)/place/tr_lane.odb: $(call content,$(LANE_DIR)/pdn/tr_lane.odb $(LANE
 	$(LANE_ENV) $(call pnr,$(LANE_FLOW)/place.tcl,$(LANE_DIR)/logs/place.log)
 
 # Pictures of a stage, drawn from its DEF
-$(LANE_DIR)/%/tr_lane.png: $(LANE_DIR)/%/tr_lane.odb $(LANE_FLOW)/image.tcl
+$(LANE_DIR)/%/tr_lane.png: $(call content,$(LANE_DIR)/%/tr_lane.odb $(LANE_FLOW)/image.tcl)
 	$(LANE_ENV) STAGE=$* IMAGE=$@ $(OPENROAD) $(LANE_FLOW)/image.tcl
 
 # Clock trees, with the capture row on an early branch, and repair at both corners
@@ -83,7 +83,7 @@ $(LANE_DIR)/views/tr_lane.lef: $(call content,$(LANE_DIR)/final/tr_lane.odb $(LA
 	@mkdir -p $(@D)
 	$(LANE_ENV) VIEW=lef $(call pnr,$(LANE_FLOW)/abstract.tcl,$(LANE_DIR)/logs/views_lef.log)
 
-$(LANE_DIR)/views/tr_lane_%.lib: $(LANE_DIR)/final/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/abstract.tcl
+$(LANE_DIR)/views/tr_lane_%.lib: $(call content,$(LANE_DIR)/final/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/abstract.tcl)
 	@mkdir -p $(@D)
 	$(LANE_ENV) VIEW=$* $(call pnr,$(LANE_FLOW)/abstract.tcl,$(LANE_DIR)/logs/views_$*.log)
 

@@ -32,8 +32,10 @@ proc clock_mux_of {port} {
 # Global placement puts each mux at the middle of its thousands of registers, and the
 # port's weak driver then takes 100 ps and the mux 400 ps on the long wire at SS.
 set core [$block getCoreArea]
+set clock_muxes {}
 foreach port {core_clk hclk} {
     set mux [clock_mux_of $port]
+    dict set clock_muxes $port $mux
     lassign [[$block findBTerm $port] getFirstPinLocation] - x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
@@ -48,9 +50,12 @@ detailed_placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}[clock_tree_options]
 
 # Join the loads of a port straight to it again, removing the tree buffers between them
+# A port buffer that the floorplan fixed in place stays next to the port, and the loads are
+# joined to its output.
 proc unbuffer_port {port} {
     global block
     set port_net [[$block findBTerm $port] getNet]
+    set kept ""
     set buffers {}
     set sinks {}
     set nets [list $port_net]
@@ -59,7 +64,10 @@ proc unbuffer_port {port} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            if {[$inst isDoNotTouch] && [string match port_buffer_* [$inst getName]]} {
+                set kept $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
                 lappend buffers $inst
                 lappend nets [[$inst findITerm Y] getNet]
             } else {
@@ -67,22 +75,34 @@ proc unbuffer_port {port} {
             }
         }
     }
+    set sink_net $port_net
+    if {$kept ne ""} {
+        $kept setDoNotTouch 0
+        set sink_net [[$kept findITerm Y] getNet]
+        [$kept findITerm A] disconnect
+        [$kept findITerm A] connect $port_net
+    }
     foreach iterm $sinks {
         $iterm disconnect
-        $iterm connect $port_net
+        $iterm connect $sink_net
     }
     foreach buffer $buffers {
         set net [[$buffer findITerm Y] getNet]
         odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+        if {$net ne $sink_net} {
+            odb::dbNet_destroy $net
+        }
     }
-    puts "Clock tree: $port joined to [llength $sinks] pins directly, [llength $buffers] buffers removed"
+    if {$kept ne ""} {
+        $kept setDoNotTouch 1
+    }
+    puts "Clock tree: $port joined to [llength $sinks] pins through [expr {$kept eq "" ? "no" : "its"}] port buffer, [llength $buffers] buffers removed"
 }
 
 # Take the tree buffers off the lane clocks again
-# Each lane clock runs a few microns from its port to its lane pin, beside the ADC data
-# that is timed against the port. The tree builder can place no buffer there and leads
-# the clock round the lane to one, which delays the lane's capture window by 90 ps.
+# Each lane clock runs a few microns from its port through its port buffer to its lane pin,
+# beside the ADC data that is timed against the port. The tree builder leads the clock
+# round the lane to buffers of its own, which delayed the lane's capture window by 90 ps.
 for {set lane 0} {$lane < 8} {incr lane} {
     unbuffer_port "lane_clk\[$lane\]"
 }
@@ -94,13 +114,7 @@ unbuffer_port core_clk
 unbuffer_port hclk
 
 # Give each input port that meets logic a buffer of its own, a strong one for the clocks
-# The ADC ports are left as they are. Each lies straight under its lane pin, which the
-# lane buffers inside, and no row lies between them for a buffer at the top.
-proc on_lane_south_edge {iterm} {
-    set inst [$iterm getInst]
-    expr {[[$inst getMaster] getName] eq "tr_lane" && [[[$iterm getMTerm] getBBox] yMin] == 0}
-}
-
+# The ADC, lane clock and lane reset ports have theirs from the floorplan.
 set dbu [$block getDbUnitsPerMicron]
 set buffered {}
 foreach port [$block getBTerms] {
@@ -108,7 +122,7 @@ foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT" || $net eq "NULL"} continue
     set logic 0
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [on_lane_south_edge $iterm]} continue
+        if {![$iterm isInputSignal]} continue
         if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
             set logic 1
         }
@@ -208,17 +222,131 @@ foreach sram $srams {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     incr count
 }
+
+# Clock the lanes' scan_clk pins through copies of the core_clk branches to their core_clk pins
+# In shift, each lane clocks its registers from its scan_clk pin and the top clocks its own
+# through the core_clk tree. Fed straight from the port, the lanes launched 1.5 ns ahead of
+# the top's registers at SS and missed hold on every path into the top by up to 750 ps.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Find the mux input that scan_clk reaches through buffers alone
+proc scan_input_of {mux} {
+    global block
+    set port_net [[$block findBTerm scan_clk] getNet]
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        while {$net ne $port_net} {
+            set driver [driver_of $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$net eq $port_net} {
+            return [$iterm getNet]
+        }
+    }
+    error "scan_clk reaches [$mux getName] through more than buffers"
+}
+
+# Remove the buffers that drive nothing once a load has left their net
+proc remove_unloaded {net} {
+    global block
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+set core_mux [dict get $clock_muxes core_clk]
+set core_root [[$core_mux findITerm Y] getNet]
+set scan_net [scan_input_of $core_mux]
+set twins {}
+for {set lane 0} {$lane < 8} {incr lane} {
+    set inst [$block findInst u_lane$lane]
+    set branch {}
+    set net [[$inst findITerm core_clk] getNet]
+    while {$net ne $core_root} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "the core_clk branch to u_lane$lane holds more than buffers"
+        }
+        set branch [linsert $branch 0 $driver]
+        set net [[$driver findITerm A] getNet]
+    }
+    set input $scan_net
+    foreach buffer $branch {
+        if {![dict exists $twins $buffer]} {
+            set count [dict size $twins]
+            set twin [odb::dbInst_create $block [$buffer getMaster] scan_clock_buffer_$count]
+            set output [odb::dbNet_create $block scan_clock_$count]
+            $output setSigType CLOCK
+            [$twin findITerm A] connect $input
+            [$twin findITerm Y] connect $output
+            $twin setLocation {*}[$buffer getLocation]
+            $twin setPlacementStatus PLACED
+            dict set twins $buffer $output
+        }
+        set input [dict get $twins $buffer]
+    }
+    set pin [$inst findITerm scan_clk]
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect $input
+    remove_unloaded $old
+}
+puts "Scan clock: [dict size $twins] buffers copy the core_clk branches to the lanes' scan_clk pins"
+
 global_connect
 detailed_placement
 
 # Time against the built trees in both modes, with the port budgets counted from the mean arrival
 read_modes
 estimate_parasitics -placement
+
+# Delay the root of the copies until the lanes' scan_clk pins lead their core_clk pins by
+# little in shift, averaged over both corners
+# The copies skip the core_clk mux and drive lighter loads, so they first lead by about 115 ps
+# at SS and 100 ps at FF. Buffers take back more of that at SS than at FF, and the average
+# leaves the lanes a little late at SS and a little early at FF.
+proc scan_clock_lead {} {
+    global timing_corners
+    set leads {}
+    foreach corner $timing_corners {
+        for {set lane 0} {$lane < 8} {incr lane} {
+            lassign [rise_arrival u_lane$lane/scan_clk shift_$corner] - scan
+            lassign [rise_arrival u_lane$lane/core_clk shift_$corner] - core
+            lappend leads [expr {$core - $scan}]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}
+}
+
+set delays 0
+while {[set lead [scan_clock_lead]] > $scan_clock_lead_limit && $delays < 12} {
+    insert_buffer -buffer_cell $scan_delay_buffer -load_pins [get_pins scan_clock_buffer_0/A] \
+        -buffer_name scan_clock_delay_$delays -net_name scan_clock_delay_$delays
+    estimate_parasitics -placement
+    incr delays
+}
+puts [format "Scan clock: %d delay buffers at the root, lanes' scan_clk pins lead by %.1f ps on average" $delays $lead]
+detailed_placement
+estimate_parasitics -placement
 report_stage cts_built
 
 # Repair setup at the slow corner and hold at both corners in both modes, then legalize
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_connect
 check_placement -verbose

@@ -5,6 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set build_dir $::env(TOP_DIR)
 set sram_masters {fakeram_256x64 fakeram7_256x32}
+set port_buffer BUFx2_ASAP7_75t_R
 
 proc read_lefs {} {
     global platform sram_masters

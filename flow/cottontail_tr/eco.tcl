@@ -9,16 +9,17 @@ file mkdir $reports
 load_extracted $reports/before.spef
 report_stage eco_before
 
-# Repair only what the extracted wires miss
+# Repair only what the extracted wires miss, with a small hold margin
 # A repair round on a routed top that meets timing still pads thousands of ends for hold
-# and gives away setup slack, so a clean route is kept as it is.
+# and gives away setup slack, so a clean route is kept as it is. With the margin of the
+# earlier stages, one end 0.04 ps short of it drew 2,700 hold buffers and cost 38 ps of setup.
 set setup [worst_slack max SS]
 set hold [tcl::mathfunc::min {*}[lmap scene {SS FF shift_SS shift_FF} { worst_slack min $scene }]]
-if {$setup < 0 || $hold < $hold_margin} {
+if {$setup < 0 || $hold < 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     detailed_placement
     global_connect
     global_route -end_incremental

@@ -82,6 +82,11 @@ set step_sites [expr {$track_dbu / [gcd $site_dbu $track_dbu]}]
 # The 5 um margins are rounded up to the lane step and to whole rows.
 set margin_x [expr {int(ceil(5.0 / ($step_sites * $site_width))) * $step_sites * $site_width}]
 set margin_y [expr {[rows 5.0] * $row_height}]
+
+# Keep rows for the ADC port buffers between the south margin and the lanes
+# Taps and rows stay 2 um clear of every macro, so the strip is 2 um of halo over 1.1 um of rows.
+set halo 2.0
+set buffer_rows [rows [expr {$halo + 1.1}]]
 set lane_sites [sites [width_of $lane_master]]
 set lane_pitch_sites [expr {int(($lane_sites + 12.0 / $site_width) / $step_sites) * $step_sites}]
 set lane_channel_sites [expr {$lane_pitch_sites - $lane_sites}]
@@ -91,14 +96,15 @@ set channel_rows [expr {int(12.0 / $row_height)}]
 set sram_rows [rows [height_of $capture_master]]
 set corridor_rows [rows 30.0]
 set strip_rows [rows 25.0]
-set core_rows [expr {$lane_rows + $channel_rows + $sram_rows + $corridor_rows + $strip_rows}]
+set core_rows [expr {$buffer_rows + $lane_rows + $channel_rows + $sram_rows + $corridor_rows + $strip_rows}]
 set core_sites [expr {8 * $lane_sites + 7 * $lane_channel_sites}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
-set lane_top [expr {$margin_y + $lane_rows * $row_height}]
+set lane_bottom [expr {$margin_y + $buffer_rows * $row_height}]
+set lane_top [expr {$lane_bottom + $lane_rows * $row_height}]
 set sram_bottom [expr {$lane_top + $channel_rows * $row_height}]
 set sram_top [expr {$sram_bottom + $sram_rows * $row_height}]
 set corridor_top [expr {$sram_top + $corridor_rows * $row_height}]
@@ -122,7 +128,7 @@ proc lane_x {lane} {
     expr {$margin_x + $lane * $lane_pitch_sites * $site_width}
 }
 for {set lane 0} {$lane < 8} {incr lane} {
-    place_macro -macro_name u_lane$lane -location [list [lane_x $lane] $margin_y] -orientation R0
+    place_macro -macro_name u_lane$lane -location [list [lane_x $lane] $lane_bottom] -orientation R0
 }
 
 # Centre each capture RAM over the lane pins of the raw bits it stores
@@ -210,7 +216,6 @@ source $::env(FLOW_DIR)/tr_lane/scan.tcl
 swap_scan_flops
 
 # Cut the rows around the macros and place the taps
-set halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo
 
@@ -218,8 +223,82 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Soft blockages still let repair and clock buffers in, and keep the channel mouths free of logic.
 for {set lane 0} {$lane < 7} {incr lane} {
     set west [expr {[lane_x $lane] + $lane_sites * $site_width}]
-    create_blockage -soft -region [list $west $margin_y [lane_x [expr {$lane + 1}]] $lane_top]
+    create_blockage -soft -region [list $west $lane_bottom [lane_x [expr {$lane + 1}]] $lane_top]
 }
+
+# Buffer each ADC, lane clock and lane reset port in the strip, straight under its lane pin
+# The port, its buffer and the lane pin stand in one line, so that the data and the clock of
+# a lane take the same short way and the capture window at the pins holds. The buffers are
+# fixed in place and kept from repair.
+proc on_lane_south_edge {iterm} {
+    set inst [$iterm getInst]
+    expr {[[$inst getMaster] getName] eq "tr_lane" && [[[$iterm getMTerm] getBBox] yMin] == 0}
+}
+set strip_row ""
+foreach row [$block getRows] {
+    lassign [$row getOrigin] - row_y
+    if {$row_y < round($lane_bottom * $dbu) && ($strip_row eq "" || $row_y > [lindex [$strip_row getOrigin] 1])} {
+        set row_height_dbu [[$row getSite] getHeight]
+        if {$row_y + $row_height_dbu <= round(($lane_bottom - $halo) * $dbu)} {
+            set strip_row $row
+        }
+    }
+}
+if {$strip_row eq ""} {
+    error "no row lies in the strip under the lanes"
+}
+lassign [$strip_row getOrigin] row_x row_y
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] <= $row_y && [$box yMax] > $row_y} {
+        lappend occupied [list [$box xMin] [$box xMax]]
+    }
+}
+proc free_x {x width} {
+    global occupied site_dbu
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span $occupied {
+            lassign $span low high
+            if {$x < $high && $x + $width > $low} {
+                set x [expr {$high + (($site_dbu - ($high % $site_dbu)) % $site_dbu)}]
+                set moved 1
+            }
+        }
+    }
+    return $x
+}
+set adc_buffers 0
+foreach inst $lanes {
+    lassign [$inst getLocation] lane_x0 -
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] == 0 || ![on_lane_south_edge $iterm]} continue
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set port [lindex [$net getBTerms] 0]
+        set base [regsub -all {[][]} [$port getName] _]
+        set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+            -buffer_name port_buffer_$base -net_name port_net_$base]
+        set buffer [$block findInst [get_full_name $buffer]]
+        set width [[$buffer getMaster] getWidth]
+        set x [expr {$row_x + (($pin_x - $width / 2 - $row_x) / $site_dbu) * $site_dbu}]
+        set x [free_x $x $width]
+        $buffer setOrient [$strip_row getOrient]
+        $buffer setLocation $x $row_y
+        $buffer setPlacementStatus FIRM
+        $buffer setDoNotTouch 1
+        lappend occupied [list $x [expr {$x + $width}]]
+        incr adc_buffers
+    }
+}
+puts "Port buffers: $adc_buffers ADC, lane clock and lane reset ports buffered in the strip under the lanes"
+
+# Keep global placement out of the rest of the strip
+create_blockage -soft -region [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$lane_bottom - $halo}]]
 foreach channel $channels {
     create_blockage -soft -region [list [lindex $channel 0] $sram_bottom [lindex $channel 1] $sram_top]
 }

@@ -72,11 +72,25 @@ proc bus {name width} {
 # Put each lane's ADC pins straight under the lane's own pins
 # The lane's south pins carry adc_data, lane_clk and lane_rst_n. Each top port takes the x and the
 # layer of the lane pin that it drives.
+# A port buffered in the strip under the lanes is found through its buffer.
+proc port_net_of {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return $net
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match port_buffer_* [[$iterm getInst] getName]]} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return $net
+}
 foreach inst $lanes {
     set origin [$inst getLocation]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+        if {$net eq "NULL"} continue
+        set net [port_net_of $net]
+        if {[llength [$net getBTerms]] == 0} continue
         set mterm [$iterm getMTerm]
         if {[[$mterm getBBox] yMin] != 0} continue
         set pin_shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]

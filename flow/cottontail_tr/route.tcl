@@ -15,12 +15,25 @@ report_stage global_route {"global route: no overflow"}
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_connect
 global_route -end_incremental
-check_placement -verbose
 estimate_parasitics -global_routing
+
+# Repair setup once more where hold padding and the new routes took it below zero
+# The first round ends on sizing all cells together for area, which has left up to 75 ps
+# of setup on the transmit outputs. A second round aims at a small margin.
+if {[worst_slack max SS] < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+check_placement -verbose
 report_stage global_repair {"global route: no overflow after the repairs"}
 save_corners global_repair
 

@@ -11,7 +11,14 @@ set top_routing_layer M7
 set route_adjustment 0.25
 set route_iterations 64
 set route_slack_allowance 20
+set route_setup_margin 10
 set hold_margin 10
+set eco_hold_margin 2
+
+# Let hold repair add buffers up to 60% of the cells, above the default 20%
+# Shift times every path between the lanes and the top's registers on scan_clk, and hold
+# repair after the tree took about 14,000 buffers, more than the default allows.
+set hold_buffer_percent 60
 
 # Fill, decap included
 set fill_cells {}
@@ -26,7 +33,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
 set port_spread_limit 30.0
-set port_buffer BUFx2_ASAP7_75t_R
+set scan_delay_buffer BUFx2_ASAP7_75t_R
+set scan_clock_lead_limit 10.0
 
 proc clock_tree_options {} {
     return {}
