@@ -35,7 +35,7 @@ readme-picture: $(call content,$(TOP_DIR)/final/cottontail_tr.odb $(TOP_FLOW)/pi
 TOP_LANE_VIEWS ?= $(patsubst %/,%,$(dir $(TOP_LANE_LIB)))
 TOP_SHIFT_SDC ?= constraints/cottontail_tr_shift.sdc
 TOP_STAGE_ENV = $(TOP_ENV) LANE_VIEWS=$(TOP_LANE_VIEWS) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
-TOP_STAGE_SCRIPTS := $(TOP_FLOW)/design.tcl $(TOP_FLOW)/stage.tcl tools/pnr_hooks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) \
+TOP_STAGE_SCRIPTS := $(TOP_FLOW)/design.tcl $(TOP_FLOW)/stage.tcl flow/common.tcl tools/pnr_hooks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) \
 	$(foreach corner,SS FF,$(TOP_LANE_VIEWS)/tr_lane_$(corner).lib)
 
 .PHONY: cts-top

@@ -8,7 +8,7 @@ LANE_ENV = LANE_DIR=$(LANE_DIR) NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC)
 LANE_CORNERS := SS TT FF
 LANE_VIEWS := $(LANE_DIR)/views/tr_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views/tr_lane_$(corner).lib)
 
-LANE_STAGE_SCRIPTS := $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/report.tcl tools/pnr_hooks.tcl
+LANE_STAGE_SCRIPTS := $(LANE_FLOW)/settings.tcl flow/common.tcl $(LANE_FLOW)/report.tcl tools/pnr_hooks.tcl
 LANE_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT ?= klayout
 
@@ -29,15 +29,15 @@ $(LANE_NETLIST): $(call content,$(RTL) $(LANE_SDC) tools/synth.tcl)
 	$(SYNTH) -level tr_lane -sdc $(LANE_SDC) -out $(@D) 2>&1 | tee $(@D)/synth.log
 
 # Floorplan with pins, taps and scan flops, then the power grid
-$(LANE_DIR)/floorplan/tr_lane.odb: $(call content,$(LANE_NETLIST) $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/scan.tcl $(LANE_FLOW)/settings.tcl)
+$(LANE_DIR)/floorplan/tr_lane.odb: $(call content,$(LANE_NETLIST) $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/scan.tcl $(LANE_FLOW)/settings.tcl flow/common.tcl)
 	@mkdir -p $(LANE_DIR)/logs
 	$(LANE_ENV) $(call pnr,$(LANE_FLOW)/floorplan.tcl,$(LANE_DIR)/logs/floorplan.log)
 
-$(LANE_DIR)/pdn/tr_lane.odb: $(call content,$(LANE_DIR)/floorplan/tr_lane.odb $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/settings.tcl)
+$(LANE_DIR)/pdn/tr_lane.odb: $(call content,$(LANE_DIR)/floorplan/tr_lane.odb $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/settings.tcl flow/common.tcl)
 	$(LANE_ENV) $(call pnr,$(LANE_FLOW)/pdn.tcl,$(LANE_DIR)/logs/pdn.log)
 
 # Global placement, scan stitching, repair and legalization
-$(LANE_DIR)/place/tr_lane.odb: $(call content,$(LANE_DIR)/pdn/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan.tcl $(LANE_FLOW)/settings.tcl)
+$(LANE_DIR)/place/tr_lane.odb: $(call content,$(LANE_DIR)/pdn/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan.tcl $(LANE_FLOW)/settings.tcl flow/common.tcl)
 	$(LANE_ENV) $(call pnr,$(LANE_FLOW)/place.tcl,$(LANE_DIR)/logs/place.log)
 
 # Pictures of a stage, drawn from its DEF

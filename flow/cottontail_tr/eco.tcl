@@ -17,18 +17,12 @@ set setup [worst_slack max SS]
 set hold [tcl::mathfunc::min {*}[lmap scene {SS FF shift_SS shift_FF} { worst_slack min $scene }]]
 if {$setup < 0 || $hold < 0} {
     global_route -start_incremental
-    repair_design
-    repair_timing -setup
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-    detailed_placement
-    global_connect
+    repair_and_legalize -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     global_route -end_incremental
     check_placement -verbose
 
     # Route the changed nets again and count what is left
-    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-        -top_routing_layer $top_routing_layer -droute_end_iter $route_iterations
-    set notes [list "router violations: [count_drc $reports/drc_check.rpt]"]
+    set notes [list "router violations: [route_in_detail $reports]"]
 } else {
     puts "Extracted routes meet setup by $setup ps and hold by $hold ps, so nothing is repaired"
     set notes {"no repair needed"}

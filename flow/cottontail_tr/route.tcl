@@ -13,11 +13,7 @@ report_stage global_route {"global route: no overflow"}
 
 # Repair on the global routes and bring the routes up to date
 global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-global_connect
+repair_and_legalize -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -end_incremental
 estimate_parasitics -global_routing
 
@@ -45,16 +41,10 @@ if {$setup < -$route_slack_allowance || $hold < -$route_slack_allowance} {
 }
 
 # Check antennas on the global routes and repair any that the rules find
-set antennas [check_antennas]
-puts "Antenna violations on the global routes: $antennas"
-if {$antennas > 0} {
-    repair_antennas -jumper_only
-}
+set antennas [repair_global_antennas]
 
 # Route in detail up to M7 and count what is left
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer $top_routing_layer -droute_end_iter $route_iterations
-set violations [count_drc $reports/drc_check.rpt]
+set violations [route_in_detail $reports]
 puts "Router violations after detailed routing: $violations"
 
 # Save before extraction, which drops the router's patches

@@ -1,6 +1,7 @@
 # Top stages after placement
 
 source [file dirname [info script]]/design.tcl
+source [file dirname [info script]]/../common.tcl
 
 # Corners, cells and layers
 set timing_corners {SS FF}
@@ -21,12 +22,7 @@ set eco_hold_margin 2
 set hold_buffer_percent 60
 
 # Fill, decap included
-set fill_cells {}
-foreach flavour {R L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}
+set fill_cells [fill_cell_names {R L SL}]
 
 # Clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -87,7 +83,7 @@ proc read_modes {} {
 
 # Open a saved stage at both corners, in both modes once the trees stand
 proc open_corners {stage built} {
-    global build_dir design platform dont_use_cells signal_layers clock_layers
+    global build_dir design
     read_corner_libraries
     read_db $build_dir/$stage/$design.odb
     if {$built} {
@@ -95,10 +91,7 @@ proc open_corners {stage built} {
     } else {
         read_sdc -mode func $::env(TOP_SDC)
     }
-    set_dont_use $dont_use_cells
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
-    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_layout_settings
 }
 
 proc save_corners {stage} {
@@ -107,46 +100,6 @@ proc save_corners {stage} {
     write_db $build_dir/$stage/$design.odb
     write_def $build_dir/$stage/$design.def
     puts "Saved $build_dir/$stage/$design.odb and .def"
-}
-
-# Extract the routed wires, keep them as SPEF and time with them
-proc load_extracted {file} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $file
-    read_spef $file
-}
-
-# Check the routed layout against the rules and count the markers
-proc count_drc {file} {
-    drt::check_drc -output_file $file
-    set source [open $file]
-    set count [regexp -all -line {^\s*violation type} [read $source]]
-    close $source
-    return $count
-}
-
-# Read the early and late arrival of a rising edge at a pin in one scene
-proc rise_arrival {pin scene} {
-    sta::with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "no rising arrival at $pin in $scene"
-    }
-    return [list $early $late]
-}
-
-# Sum up the clock arrivals at a list of pins, midway between early and late
-proc arrival_spread {pins corner} {
-    set times {}
-    foreach pin $pins {
-        lassign [rise_arrival $pin $corner] early late
-        lappend times [expr {($early + $late) / 2}]
-    }
-    if {![llength $times]} {
-        return {0 0 0 0}
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    return [list [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
 # Give the clock pins of the registers that a port reaches, or that reach a port
@@ -163,22 +116,6 @@ proc port_register_clock_pins {ports direction} {
         lappend clock_pins "[get_full_name $cell]/CLK"
     }
     lsort -unique $clock_pins
-}
-
-# Pull the worst slack out of an endpoint report
-proc worst_of {text} {
-    set slacks [lmap {line slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] { set slack }]
-    if {![llength $slacks]} {
-        return "none"
-    }
-    return [tcl::mathfunc::min {*}$slacks]
-}
-
-proc worst_slack {side scene} {
-    sta::with_output_to_variable text {
-        report_checks -path_delay $side -scenes $scene -format end -group_path_count 1
-    }
-    return [worst_of $text]
 }
 
 # Write the stage's figures: slack, cells, clock arrivals at the lanes and at the port registers
@@ -205,15 +142,7 @@ proc report_stage {stage {notes {}}} {
     sta::with_output_to_variable total { report_tns -min }
     lappend lines "hold over all scenes: [string trim $total]"
 
-    set block [ord::get_db_block]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE"} {
-            incr count
-        }
-    }
-    sta::with_output_to_variable area { report_design_area }
-    lappend lines "cells: $count logic cells, [string trim $area]"
+    lappend lines [cell_summary]
 
     # Clock arrivals at the lanes' core_clk pins and at the top's own registers
     set lane_pins [lmap lane {0 1 2 3 4 5 6 7} { string cat u_lane $lane /core_clk }]
@@ -253,10 +182,5 @@ proc report_stage {stage {notes {}}} {
     }
     lappend lines {*}$notes
 
-    set file [open $reports/summary.txt w]
-    foreach line $lines {
-        puts $line
-        puts $file $line
-    }
-    close $file
+    write_summary $lines $reports/summary.txt
 }

@@ -8,10 +8,7 @@ source $flow_dir/report.tcl
 read_corner_libraries $timing_corners
 read_db $build_dir/place/$design.odb
 read_sdc $::env(SDC)
-set_dont_use $dont_use_cells
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_layout_settings
 estimate_parasitics -placement
 
 # Build both trees with strong buffers and a bound on skew. The port nets are left

@@ -1,10 +1,14 @@
-# Lane stage reports
+# Lane stage procedures
 
-# Extract the routed wires, keep them as SPEF and time with them
-proc load_extracted {file} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $file
-    read_spef $file
+# Open a saved stage at the slow and fast corners, timed through its clock trees
+proc open_corners {stage} {
+    global build_dir design timing_corners
+    read_corner_libraries $timing_corners
+    read_db $build_dir/$stage/$design.odb
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    set_layout_settings
 }
 
 # Run a global route and return its total overflow, from the congestion table that it prints
@@ -17,54 +21,17 @@ proc route_overflow {args} {
     return $overflow
 }
 
-# Check the routed layout against the rules and count the markers
-proc count_drc {file} {
-    drt::check_drc -output_file $file
-    set source [open $file]
-    set count [regexp -all -line {^\s*violation type} [read $source]]
-    close $source
-    return $count
-}
-
-# Read the early and late arrival of a rising edge at a pin in one scene
-proc rise_arrival {pin scene} {
-    sta::with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "no rising arrival at $pin in $scene"
-    }
-    return [list $early $late]
-}
-
 # Sum up the registers' clock arrivals of one clock in one scene, midway between early and
 # late, leaving out the registers whose names match a pattern
 proc clock_arrivals {clock scene {skip ""}} {
-    set times {}
+    set pins {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_property $pin instance]
         if {[string match ICG* [get_property $cell ref_name]]} continue
         if {$skip ne "" && [string match $skip [get_full_name $cell]]} continue
-        lassign [rise_arrival [get_full_name $pin] $scene] early late
-        lappend times [expr {($early + $late) / 2}]
+        lappend pins [get_full_name $pin]
     }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    return [list [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
-# Pull the worst slack out of an endpoint report
-proc worst_of {text} {
-    set slacks [lmap {line slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] { set slack }]
-    if {![llength $slacks]} {
-        return "none"
-    }
-    return [tcl::mathfunc::min {*}$slacks]
-}
-
-# Find the worst slack of one side in one scene, over all path groups
-proc worst_slack {side scene} {
-    sta::with_output_to_variable text {
-        report_checks -path_delay $side -corner $scene -format end -group_path_count 1
-    }
-    return [worst_of $text]
+    return [arrival_spread $pins $scene]
 }
 
 # Tabulate the capture row: data minus clock arrival at each flop, both counted from
@@ -123,15 +90,7 @@ proc report_stage {stage {notes {}}} {
     }
     lappend lines "hold over both corners: [string trim $total]"
 
-    set block [ord::get_db_block]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE"} {
-            incr count
-        }
-    }
-    sta::with_output_to_variable area { report_design_area }
-    lappend lines "cells: $count logic cells, [string trim $area]"
+    lappend lines [cell_summary]
 
     foreach {clock skip label} [list lane_clk "" lane_clk lane_clk $capture_registers "lane_clk beside the capture row" core_clk "" core_clk] {
         foreach scene $timing_corners {
@@ -142,10 +101,5 @@ proc report_stage {stage {notes {}}} {
     }
     lappend lines {*}[report_capture $reports/capture.txt] {*}$notes
 
-    set file [open $reports/summary.txt w]
-    foreach line $lines {
-        puts $line
-        puts $file $line
-    }
-    close $file
+    write_summary $lines $reports/summary.txt
 }

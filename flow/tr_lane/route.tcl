@@ -5,15 +5,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/report.tcl
 
 # Read the lane with its trees at the slow and fast corners
-read_corner_libraries $timing_corners
-read_db $build_dir/cts/$design.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_corners cts
 set reports $build_dir/route
 file mkdir $reports
 
@@ -28,11 +20,7 @@ report_stage global_route [list "global route overflow: $overflow"]
 
 # Repair on the global routes and bring the routes up to date
 global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_connect
+repair_and_legalize -hold_margin $hold_margin
 set overflow [route_overflow -end_incremental]
 if {$overflow > 0} {
     error "global route overflows by $overflow tracks after the repairs"
@@ -42,16 +30,10 @@ estimate_parasitics -global_routing
 report_stage global_repair [list "global route overflow after the repairs: $overflow"]
 
 # Check antennas on the global routes and repair any that the rules find
-set antennas [check_antennas]
-puts "Antenna violations on the global routes: $antennas"
-if {$antennas > 0} {
-    repair_antennas -jumper_only
-}
+set antennas [repair_global_antennas]
 
 # Route in detail and count what is left
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer $top_routing_layer -droute_end_iter $route_iterations
-set violations [count_drc $reports/drc_check.rpt]
+set violations [route_in_detail $reports]
 puts "Router violations after detailed routing: $violations"
 
 # Time the extracted wires

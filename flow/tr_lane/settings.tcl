@@ -1,5 +1,7 @@
 # Lane flow settings
 
+source [file dirname [info script]]/../common.tcl
+
 set design tr_lane
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -93,12 +95,7 @@ set route_adjustment 0.25
 set route_iterations 64
 
 # Finish
-set fill_cells {}
-foreach flavour {R L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}
+set fill_cells [fill_cell_names {R L SL}]
 
 # Let the place-and-route tool's hooks replace the procedures above
 if {[info exists ::env(PNR_HOOKS)]} {
