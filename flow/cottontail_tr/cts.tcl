@@ -134,9 +134,12 @@ foreach port [$block getBTerms] {
     set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($dbu)}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($dbu)}]
     set base [regsub -all {[][]} $name _]
-    insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_ports $name]] -location [list $x $y] \
-        -buffer_name port_buffer_$base -net_name port_net_$base
+    set buffer [insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_ports $name]] -location [list $x $y] \
+        -buffer_name port_buffer_$base -net_name port_net_$base]
     lappend buffered $name
+
+    # Keep the buffer from later repairs, which took seven of them out again
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
 }
 detailed_placement
 puts "Port buffers: [llength $buffered] ports buffered, such as [lrange $buffered 0 7]"

@@ -74,7 +74,10 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the lanes' M5 and M6 pins to M8 through M7 straps over each lane
-define_pdn_grid -macro -name lane -cells tr_lane -voltage_domains CORE -starts_with POWER
+# The halo ends the core's M5 straps 1 um below each lane, so that a strap that meets a lane's
+# south edge at one of its ADC pins leaves room for the pin's wire. Ending at the edge, 14
+# of them broke the M5 spacing rule.
+define_pdn_grid -macro -name lane -cells tr_lane -voltage_domains CORE -starts_with POWER -halo {0 1.0 0 0}
 add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8}
