@@ -44,7 +44,8 @@ the SRAMs use their typical-only timing views and are estimates.
 Closed: the specification, reference model, full RTL of both levels (RTL freeze: the RTL
 has not changed since commit 3f98412, and a later change needs a reason from a report, a
 review or a failing test),
-the testbench (12 runs, all passing, with coverage and mutants in CI), constraints by
+the top testbench (12 runs, all passing, with coverage and mutants in CI), a lane
+testbench (3 runs) that drives the lane's ports alone, constraints by
 mode, sign-off configuration, synthesis and placement of both levels, and the lane
 through routing, GDS, views and its whole sign-off run.
 
@@ -61,8 +62,9 @@ Open:
   See `runs/top_route_1.rst` and `signoff/pending`.
 - The project's own checks have run on the placed databases only, not yet on the final
   layouts of both levels.
-- One lane mutant survives: a parity stage that a core reset always clears through the
-  stage before it, because the lane's core reset lasts at least two cycles in the design.
+- CI does not run the lane testbench. It runs in `make bench` and in the lane's sign-off
+  coverage and mutant checks, while CI's lane sign-off stops at the bench check, which
+  runs only the top testbench.
 
 ## Using the repository
 
@@ -74,7 +76,7 @@ levels, and ends with a count of passed and failed steps.
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the testbench and runs its 12 tests |
+| `make bench` | builds the top and lane testbenches and runs their 12 and 3 tests |
 | `make four-state` | four-state simulation of the reset state |
 | `make place-lane`, `make route-lane`, `make views-lane` | lane placement, routing and hand-off views |
 | `make place-top` | top floorplan and placement with the lane's views |
