@@ -58,16 +58,22 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# Pass more options to the sign-off runs, such as SIGNOFF_OPTIONS='-j 10 --record'
+SIGNOFF_OPTIONS ?=
+
 signoff-lane: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds
-	$(SIGNOFF) run signoff/tr_lane.toml
+	$(SIGNOFF) run signoff/tr_lane.toml $(SIGNOFF_OPTIONS)
 
 signoff-top: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cottontail_tr.gds
-	$(SIGNOFF) run signoff/cottontail_tr.toml
+	$(SIGNOFF) run signoff/cottontail_tr.toml $(SIGNOFF_OPTIONS)
 
 # Testbench, and the four-state check of the reset state
-.PHONY: bench four-state
+.PHONY: bench bench-lane four-state
 bench:
 	tb/run_bench.sh
+
+bench-lane:
+	BENCHES=lane tb/run_bench.sh
 
 four-state:
 	$(FOUR_STATE)

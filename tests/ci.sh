@@ -30,6 +30,7 @@ step model-cases python3 -m model.generate_cases --check
 # Sources, testbench and mutants at both levels
 step signoff-lane make ci-signoff-lane
 step signoff-top make ci-signoff-top
+step lane-bench make bench-lane
 step four-state make four-state
 
 # Lane flow through global placement, its equivalence, early sign-off
