@@ -502,16 +502,22 @@ is about 900 um wide with its margins. The height is the stack below, from south
 Band                                        Height
 ==========================================  ======
 margin                                      5 um
-lane row                                    80 um
+port buffer strip                           3.2 um
+lane row                                    82 um
 channel                                     12 um
 SRAM row                                    42 um
 transmit corridor, free of macros           30 um
 output register strip                       25 um
 margin                                      5 um
-total                                       199 um
+total                                       205 um
 ==========================================  ======
 
-The die is therefore about 900 x 200 um. The three capture RAMs of each lane pair sit
+The die is therefore about 904 x 205 um. Each ADC, lane clock and lane reset port has a
+buffer in the strip under the lanes, straight under the lane pin it drives, so that the
+data and the clock of a lane take the same short way and the window at the pins holds.
+Rows and taps keep 2 um from the lanes, so the strip is 2 um of halo over 1.1 um of rows.
+The top's M5 straps end 1 um short of the lanes' south edge, which leaves room for the
+wire of an ADC pin that a strap meets. The three capture RAMs of each lane pair sit
 directly above that pair. The trace RAM and the loop logic (error sum, loop filter,
 accumulator) sit at the centre just north of lanes 3 and 4. Each lane's 112 samples rise
 to output registers in the north strip above that lane. The top routes up to M7, the
@@ -536,6 +542,13 @@ between lanes 3 and 4, the top's trunk runs along the channel above the lane row
 levels build the tree on M5 and above with strong LVT buffers. The top balances against
 the clock latency in the lane's timing views, and the SRAM clock pins hang on the register
 tree.
+
+In shift mode the top's registers take ``scan_clk`` through the ``core_clk`` mux and tree,
+while each lane clocks its registers from its own ``scan_clk`` pin. Those pins are fed
+through copies of the ``core_clk`` branches that lead to the lanes' ``core_clk`` pins,
+with delay buffers at their root, so that the lanes and the top shift on nearly the same
+edge. Fed straight from the port, the lanes launched 1.5 ns ahead of the top's registers
+at SS and missed hold on every path into the top.
 
 ``lane_clk`` has at most 350 ps of insertion inside the lane. The capture row hangs on an
 early branch, so that clock arrival minus data arrival at the capture flops is near zero.
