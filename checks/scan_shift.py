@@ -16,7 +16,7 @@ import report  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 FLAVOURS = ("L", "SL")
 
 

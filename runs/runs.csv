@@ -7,3 +7,7 @@ route-1,tr_lane,c0fd6ed,global route,7.6,0,12.1,0,,30251,4900,after global-route
 route-1,tr_lane,c0fd6ed,final,12.5,0,14.2,0,0,30653,4930,filled; extracted parasitics
 signoff-1,tr_lane,14d65e0,sign-off,18.0,0,12.5,0,0,,4899,23 checks passed; sdc on lane_rst_n open
 signoff-1,cottontail_tr,fc44fb2,sign-off (unfinished),pass,0,pass,0,,,,slack 42/42 items; structure electrical clocks constrained failed
+route-2,cottontail_tr,291dab6,clock trees,0.5,0,15.8,,,45493,81355,hold over both modes; ADC ports buffered in the strip under the lanes
+route-2,cottontail_tr,291dab6,global route,-58.6,-1225.9,13.3,0,,45493,81355,before the global-route repair
+route-2,cottontail_tr,291dab6,global repair,10.2,0,16.4,0,,66980,83375,repair buffered 6508 long wires (24398 buffers) and removed 10342 again
+route-2,cottontail_tr,291dab6,final,42.6,0,15.6,0,0,66980,83375,filled; extracted parasitics; M5 straps end 1 um short of the lanes
