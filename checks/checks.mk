@@ -12,11 +12,13 @@ ifeq ($(CHECK_STAGE),place)
 check_netlist = $(BUILD)/$(1)/place/$(1).v
 check_def = $(BUILD)/$(1)/place/$(1).def
 CHECK_PARASITICS = --top-db $(BUILD)/cottontail_tr/place/cottontail_tr.odb --block-db $(BUILD)/tr_lane/place/tr_lane.odb
+CHECK_TIMER = $(TIMER)
 else
 check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
 check_def = $(BUILD)/signoff/$(1)/layout/final.def
 CHECK_PARASITICS = --top-spef '$(BUILD)/signoff/cottontail_tr/parasitics/{corner}.spef' \
 	--block-spef '$(BUILD)/signoff/tr_lane/parasitics/{corner}.spef'
+CHECK_TIMER = $(STA)
 endif
 
 CHECK_TARGETS = check-flat-timing check-clocks check-capture-skew check-slvt check-utilization check-scan-lane check-scan-top
@@ -37,7 +39,7 @@ check-flat-timing:
 	$(PYTHON) checks/flat_timing.py --top cottontail_tr --top-netlist $(call check_netlist,cottontail_tr) \
 		--block tr_lane --block-netlist $(call check_netlist,tr_lane) $(CHECK_PARASITICS) \
 		--sdc func=constraints/cottontail_tr_func.sdc --sdc shift=constraints/cottontail_tr_shift.sdc \
-		$(addprefix --corner ,$(CHECK_CORNERS)) --timer '$(TIMER)' \
+		$(addprefix --corner ,$(CHECK_CORNERS)) --timer '$(CHECK_TIMER)' \
 		--out $(CHECKS_DIR)/flat --json $(CHECKS_DIR)/flat_timing.json
 
 # Clock skew and insertion, and the capture table, from the flat timing sessions

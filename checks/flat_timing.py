@@ -14,11 +14,16 @@ sys.path.insert(0, HERE)
 import report  # noqa: E402
 
 
+def start_session(timer, script, environment, log):
+    """Start one timer session, its output in the log."""
+    with open(log, "w") as output:
+        return subprocess.Popen(f"{timer} {script}", shell=True, env=environment,
+                                stdout=output, stderr=subprocess.STDOUT)
+
+
 def run_session(timer, script, environment, log):
     """Run one timer session, its output in the log; give its exit status."""
-    with open(log, "w") as output:
-        return subprocess.run(f"{timer} {script}", shell=True, env=environment,
-                              stdout=output, stderr=subprocess.STDOUT).returncode
+    return start_session(timer, script, environment, log).wait()
 
 
 def tail(log, count=8):
@@ -121,8 +126,10 @@ def run(args, check):
         spef[args.top] = {corner: args.top_spef.format(corner=corner) for corner in args.corner}
         spef[args.block] = {corner: args.block_spef.format(corner=corner) for corner in args.corner}
 
-    # Time every mode at every corner, one session each
+    # Time every mode at every corner, one session each, all at once
     sessions = {}
+    running = []
+    start = time.time()
     for mode, sdc in modes.items():
         for corner in args.corner:
             name = f"{mode}_{corner}"
@@ -135,26 +142,43 @@ def run(args, check):
                            CHECK_BLOCK_NETLIST=args.block_netlist,
                            CHECK_TOP_SPEF=spef[args.top][corner], CHECK_BLOCK_SPEF=spef[args.block][corner])
             print(f"timing mode {mode} at {corner}, log in {log}")
-            start = time.time()
-            status = run_session(args.timer, os.path.join(HERE, "flat_timing.tcl"), session, log)
-            summary = os.path.join(folder, "summary.tsv")
-            if status != 0 or not os.path.isfile(summary):
-                tail(log)
-                fail(f"the session of {mode} at {corner} failed (status {status}), see {log}")
-            values = read_summary(summary)
-            try:
-                result = {key: float(values[key]) for key in
-                          ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")}
-                result["unannotated_nets"] = int(values["unannotated"])
-            except (KeyError, ValueError):
-                fail(f"cannot read {summary}")
-            result["seconds"] = round(time.time() - start, 1)
-            sessions[name] = result
-            print(f"  setup WNS {result['setup_wns_ps']:.1f} ps, TNS {result['setup_tns_ps']:.1f} ps, "
-                  f"hold WNS {result['hold_wns_ps']:.1f} ps, {result['unannotated_nets']} loaded nets "
-                  f"without parasitics, {result['seconds']} s")
+            process = start_session(args.timer, os.path.join(HERE, "flat_timing.tcl"), session, log)
+            running.append((mode, corner, name, folder, log, process))
 
-    # Judge
+    # Read each session's summary as it ends, and stop the others if one fails
+    try:
+        read_sessions(running, sessions, fail, start)
+    finally:
+        for *_, process in running:
+            if process.poll() is None:
+                process.kill()
+    judge(args, check, sessions, estimated)
+
+
+def read_sessions(running, sessions, fail, start):
+    for mode, corner, name, folder, log, process in running:
+        status = process.wait()
+        print(f"mode {mode} at {corner} done")
+        summary = os.path.join(folder, "summary.tsv")
+        if status != 0 or not os.path.isfile(summary):
+            tail(log)
+            fail(f"the session of {mode} at {corner} failed (status {status}), see {log}")
+        values = read_summary(summary)
+        try:
+            result = {key: float(values[key]) for key in
+                      ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")}
+            result["unannotated_nets"] = int(values["unannotated"])
+        except (KeyError, ValueError):
+            fail(f"cannot read {summary}")
+        result["seconds"] = round(time.time() - start, 1)
+        sessions[name] = result
+        print(f"  setup WNS {result['setup_wns_ps']:.1f} ps, TNS {result['setup_tns_ps']:.1f} ps, "
+              f"hold WNS {result['hold_wns_ps']:.1f} ps, {result['unannotated_nets']} loaded nets "
+              f"without parasitics, {result['seconds']} s")
+
+
+def judge(args, check, sessions, estimated):
+    figures = check.figures
     figures["sessions"] = sessions
     figures["setup_wns_ps"] = min(result["setup_wns_ps"] for result in sessions.values())
     figures["setup_tns_ps"] = min(result["setup_tns_ps"] for result in sessions.values())
