@@ -70,9 +70,10 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # Space the cuts of V6 and V8 wider than pdngen would, to meet the spacing of the deck
-# Split the M5 to M8 stacks into single cuts on M6, whose pads must be at most 640 nm tall.
+# Split the M5 to M8 stacks into single cuts on M6 and M7, stacked at the same points
 # As one array under a 1.8 um M8 strap, each stack drew a 1.77 um M6 pad that broke M6.W.2.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.156}
+# Split on M6 alone, the V7 array over the single V6 cuts had no M7 enclosure (V7.M7.EN.1).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.156 M7 0.156}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the lanes' M5 and M6 pins to M8 through M7 straps over each lane
@@ -83,13 +84,13 @@ define_pdn_grid -macro -name lane -cells tr_lane -voltage_domains CORE -starts_w
 add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8}
-add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.156}
+add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.156 M7 0.156}
 
 # Join the SRAMs' M4 pins to M8 through dense M5 straps over each SRAM
 define_pdn_grid -macro -name sram -cells $sram_masters -voltage_domains CORE -starts_with POWER -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.156}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.156 M7 0.156}
 
 pdngen -failed_via_report $build_dir/floorplan/failed_vias.rpt
 
