@@ -78,3 +78,9 @@ flat hold (own check)      at least 0    -15.6 ps      +12.5 ps
 The flat hold of release 1 is the place-and-route tool's reading, and that of release 2
 the open timer's. Splitting the stacks costs drop, because each M5 to M8 crossing now has
 11 cuts on V5 and V6 in place of 23.
+
+Commit ``fa267b5`` splits V6 and V7 at the same 156 nm pitch, so that each V7 cut stands
+on a V6 cut whose M7 pad encloses it. On its routed top, sign-off's DRC and IR drop checks
+were run alone (``--only drc,ir``): DRC passed with no judged marker in the 383 sampled
+windows, and the drop was 1.69% on VDD and 1.81% on VSS. The whole sign-off of that
+commit has not been run.

@@ -65,8 +65,8 @@ Open items (the lane's stands in `signoff/pending` with its figure):
 - Top DRC in the release run: V7.M7.EN.1, the 11 nm enclosure of V7 by M7, broken at 223
   points where a split M5 to M8 via stack ended in an array of V7 cuts with no M7 of its
   own. Commit fa267b5 splits the V7 cuts with the V6 cuts below them. On its layout,
-  sign-off's IR drop check run alone passes (1.69% on VDD, 1.81% on VSS), and its DRC run
-  alone was still running when this was written.
+  sign-off's DRC and IR drop checks, run alone (`--only drc,ir`), pass: no judged marker
+  in the 383 sampled windows, and 1.69% on VDD, 1.81% on VSS.
 - The top's levels check is open while the lane's run is.
 - The whole sign-off of the commits after 698673e has not been run.
 
