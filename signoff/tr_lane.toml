@@ -16,12 +16,6 @@ name = "shift"
 sdc = ["constraints/tr_lane_shift.sdc"]
 
 # Port budgets of the lane, derived in the timing budgets document
-# The lane reset is timed at the pin in the window of the ADC word, like adc_data
-[[timing.port]]
-name = "lane_rst_n"
-modes = ["func"]
-input_ns = [0.35, 0.65]
-
 [[timing.port]]
 name = ["core_rst_n", "fd_*", "ctl_run", "bnd_raw_in*", "bnd_smp_in*", "bnd_par_in"]
 modes = ["func"]
