@@ -28,19 +28,22 @@ def write_table(path, figures, corners, lanes, source):
         "at these flops, both counted from the top-level pins under the lane, and the spread between them,",
         f"which must stay within {SPREAD_PS} ps. The slacks are those of the ADC window, {WINDOW_PS} ps either side",
         "of the rising lane clock at the pins, with on-chip variation and clock uncertainty, and must not",
-        "be negative.",
+        "be negative. The last two columns name the lane pin whose flop has the least setup slack and",
+        "the one whose flop has the least hold slack.",
         "",
         source,
         "",
     ]
-    header = ("Lane", "Corner", "Flops", "Lowest (ps)", "Highest (ps)", "Spread (ps)", "Setup slack (ps)", "Hold slack (ps)")
+    header = ("Lane", "Corner", "Flops", "Lowest (ps)", "Highest (ps)", "Spread (ps)", "Setup slack (ps)", "Hold slack (ps)",
+              "Worst setup pin", "Worst hold pin")
     rows = []
     for lane in lanes:
         for corner in corners:
             entry = figures["lanes"][lane][corner]
             rows.append((lane, corner, str(entry["flops"]), f"{entry['offset_min_ps']:.1f}",
                          f"{entry['offset_max_ps']:.1f}", f"{entry['spread_ps']:.1f}",
-                         f"{entry['setup_slack_ps']:.1f}", f"{entry['hold_slack_ps']:.1f}"))
+                         f"{entry['setup_slack_ps']:.1f}", f"{entry['hold_slack_ps']:.1f}",
+                         entry["worst_setup_pin"], entry["worst_hold_pin"]))
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines.append(rule)
@@ -56,6 +59,7 @@ def write_table(path, figures, corners, lanes, source):
 def main():
     parser = report.flat_parser()
     parser.add_argument("--table", required=True)
+    parser.add_argument("--run", default="", help="run that made the layouts, named in the table")
     args = parser.parse_args()
 
     check = report.Check("capture_skew", "capture skew", args.json)
@@ -113,15 +117,19 @@ def run(args, check):
                     "data_ps": round(row["data_late"] - launch_ps, 1), "clock_ps": round(row["clock_late"], 1),
                     "offset_ps": round(offset, 1), "setup_slack_ps": round(row["setup_slack"], 1),
                     "hold_slack_ps": round(row["hold_slack"], 1)}
+            worst_setup = min(own, key=lambda row: row["setup_slack"])
+            worst_hold = min(own, key=lambda row: row["hold_slack"])
             entry = {"flops": len(own), "offset_min_ps": round(min(offsets), 1), "offset_max_ps": round(max(offsets), 1),
                      "spread_ps": round(max(offsets) - min(offsets), 1),
-                     "setup_slack_ps": round(min(row["setup_slack"] for row in own), 1),
-                     "hold_slack_ps": round(min(row["hold_slack"] for row in own), 1)}
+                     "setup_slack_ps": round(worst_setup["setup_slack"], 1),
+                     "hold_slack_ps": round(worst_hold["hold_slack"], 1),
+                     "worst_setup_pin": worst_setup["pin"].split("/", 1)[-1],
+                     "worst_hold_pin": worst_hold["pin"].split("/", 1)[-1]}
             figures["lanes"][lane][corner] = entry
             verdicts = [entry["spread_ps"] <= SPREAD_PS, entry["setup_slack_ps"] >= 0, entry["hold_slack_ps"] >= 0]
             print(f"  {'pass' if all(verdicts) else 'FAIL'}  {lane}: data minus clock {entry['offset_min_ps']} to "
-                  f"{entry['offset_max_ps']} ps, spread {entry['spread_ps']} ps, setup slack {entry['setup_slack_ps']} ps, "
-                  f"hold slack {entry['hold_slack_ps']} ps")
+                  f"{entry['offset_max_ps']} ps, spread {entry['spread_ps']} ps, setup slack {entry['setup_slack_ps']} ps "
+                  f"at {entry['worst_setup_pin']}, hold slack {entry['hold_slack_ps']} ps at {entry['worst_hold_pin']}")
             if not verdicts[0]:
                 misses.append(f"{lane} spread {entry['spread_ps']} ps at {corner}")
             if not verdicts[1]:
@@ -131,7 +139,8 @@ def run(args, check):
 
     # Write the table for integration
     if flat["clocks"] == "propagated":
-        source = "The figures come from the routed layouts of both levels, with extracted parasitics."
+        layouts = f"routed layouts of both levels in {args.run}" if args.run else "routed layouts of both levels"
+        source = f"The figures come from the {layouts},\nwith extracted parasitics."
     else:
         source = ("These figures are estimates from the placed layouts, with parasitics estimated from placement\n"
                   "and ideal clocks, so the clock arrival is zero. They will change once the clock trees are built\n"

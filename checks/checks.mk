@@ -47,9 +47,13 @@ check-clocks:
 	$(PYTHON) checks/clocks.py --flat $(CHECKS_DIR)/flat --flat-json $(CHECKS_DIR)/flat_timing.json \
 		$(addprefix --corner ,$(CHECK_CORNERS)) --json $(CHECKS_DIR)/clocks.json
 
+# Name the run that made the layouts in the capture table, such as CHECK_RUN='the release run of commit 698673e'
+CHECK_RUN ?=
+
 check-capture-skew:
 	$(PYTHON) checks/capture_skew.py --flat $(CHECKS_DIR)/flat --flat-json $(CHECKS_DIR)/flat_timing.json \
-		$(addprefix --corner ,$(CHECK_CORNERS)) --json $(CHECKS_DIR)/capture_skew.json --table doc/capture_skew.rst
+		$(addprefix --corner ,$(CHECK_CORNERS)) --json $(CHECKS_DIR)/capture_skew.json --table doc/capture_skew.rst \
+		$(if $(CHECK_RUN),--run '$(CHECK_RUN)')
 
 # Threshold flavours of the cells
 check-slvt:
