@@ -25,11 +25,16 @@ $(TOP_DIR)/place/cottontail_tr.odb: $(call content,$(TOP_DIR)/floorplan/cottonta
 $(TOP_DIR)/%/cottontail_tr.png: $(call content,$(TOP_DIR)/%/cottontail_tr.odb $(TOP_FLOW)/picture.tcl)
 	$(TOP_ENV) STAGE=$* $(OPENROAD) $(TOP_FLOW)/picture.tcl
 
-# Small picture of the finished top for the README
-.PHONY: readme-picture
-readme-picture: $(call content,$(TOP_DIR)/final/cottontail_tr.odb $(TOP_FLOW)/picture.tcl)
+# Documents drawn from the finished layouts
+DOC_TOP_DEF ?= $(TOP_DIR)/final/cottontail_tr.def
+DOC_LANE_DEF ?= $(LANE_DIR)/final/tr_lane.def
+DOC_LEFS := $(LANE_CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
+
+.PHONY: pictures
+pictures: $(DOC_TOP_DEF) $(DOC_LANE_DEF) flow/pictures.py flow/def_file.py
 	@mkdir -p doc/images
-	$(TOP_ENV) STAGE=final IMAGE=doc/images/cottontail_tr.png RESOLUTION=0.6 $(OPENROAD) $(TOP_FLOW)/picture.tcl
+	$(PINNED) $(PYTHON) flow/pictures.py --top-def $(DOC_TOP_DEF) --lane-def $(DOC_LANE_DEF) $(addprefix --lef ,$(DOC_LEFS)) \
+		--top-image doc/images/cottontail_tr.png --lane-image doc/images/tr_lane.png
 
 # Stages after placement, timed at the slow and fast corners with the lane's view of each
 TOP_LANE_VIEWS ?= $(patsubst %/,%,$(dir $(TOP_LANE_LIB)))

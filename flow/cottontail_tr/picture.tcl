@@ -12,10 +12,5 @@ foreach layer {M1 M2 M5 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 }
 lappend hidden -display_option {Shape\ Types/Pins false}
 set image $build_dir/$stage/$design.png
-set resolution 0.25
-if {[info exists ::env(IMAGE)]} {
-    set image $::env(IMAGE)
-    set resolution $::env(RESOLUTION)
-}
-save_image -resolution $resolution {*}$hidden $image
+save_image -resolution 0.25 {*}$hidden $image
 puts "Drew $image"

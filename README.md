@@ -10,8 +10,10 @@ twelve capture RAMs and one trace RAM.
 
 ![Routed top level](doc/images/cottontail_tr.png)
 
-The routed top level: eight lanes on the south edge, the SRAM row above them under the
-M4 and M6 wiring, the transmit corridor and the output strip to the north.
+The finished top level, drawn from its final DEF by `make pictures` (cells coloured by module):
+eight lanes on the south edge, the capture and trace RAMs in a row above them, the loop logic
+at the centre, the transmit corridor and the output strip to the north. The lane is drawn
+in `doc/images/tr_lane.png`.
 
 **Status: not signed off.** The release run of commit 698673e rebuilt both levels from a
 clean checkout to GDS. The lane's sign-off is open on one item, a locked limit that
