@@ -30,11 +30,14 @@ DOC_TOP_DEF ?= $(TOP_DIR)/final/cottontail_tr.def
 DOC_LANE_DEF ?= $(LANE_DIR)/final/tr_lane.def
 DOC_LEFS := $(LANE_CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
 
-.PHONY: pictures
+.PHONY: pictures adc-pins
 pictures: $(DOC_TOP_DEF) $(DOC_LANE_DEF) flow/pictures.py flow/def_file.py
 	@mkdir -p doc/images
 	$(PINNED) $(PYTHON) flow/pictures.py --top-def $(DOC_TOP_DEF) --lane-def $(DOC_LANE_DEF) $(addprefix --lef ,$(DOC_LEFS)) \
 		--top-image doc/images/cottontail_tr.png --lane-image doc/images/tr_lane.png
+
+adc-pins: $(DOC_TOP_DEF) flow/adc_pins.py flow/def_file.py
+	$(PINNED) $(PYTHON) flow/adc_pins.py --def $(DOC_TOP_DEF) --out doc/adc_pins.rst
 
 # Stages after placement, timed at the slow and fast corners with the lane's view of each
 TOP_LANE_VIEWS ?= $(patsubst %/,%,$(dir $(TOP_LANE_LIB)))
