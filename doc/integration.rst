@@ -1,0 +1,350 @@
+=========================
+Integrating Cottontail-TR
+=========================
+
+Cottontail-TR is the timing-recovery bank of a 100G coherent receiver, built in ASAP7 for a
+1.0 GHz core clock. It takes eight forwarded-clock ADC lanes, interpolates 128 samples per
+core cycle for the equalizer, passes a 768-bit transmit bus through two register stages,
+reports its frequency error to the ADC clock synthesizer and answers AHB-Lite transfers to
+its registers, its raw-sample capture and its loop trace. You receive it as one hard block,
+``cottontail_tr``, of 904.176 x 204.660 um. It contains eight copies of the hardened lane
+``tr_lane`` (``u_lane0`` to ``u_lane7``), twelve capture RAMs (``fakeram_256x64``) and one
+trace RAM (``fakeram7_256x32``).
+
+.. image:: images/cottontail_tr.png
+
+The lanes sit on the south edge, where they face the ADC macro, and the RAMs stand in a row
+above them. The loop logic is at the centre, the two transmit register stages are in the
+corridor above the RAMs, and the equalizer output registers are in the strip along the north
+edge. ``make pictures`` draws this picture and the one of a lane (``images/tr_lane.png``) from
+the final layouts.
+
+The design is described in `the specification <specification.rst>`__ and every port and
+register in `the interface description <interface.rst>`__. This guide covers what you need to
+place, connect, time, power and test the block. A figure that will change with a new layout
+names the run it comes from. Most come from the release run of commit ``698673e``, whose
+records are ``runs/checks_2.txt`` (the project's own checks on its layouts),
+``runs/cottontail_tr_signoff_2.txt`` and ``runs/tr_lane_signoff_2.txt``. The block is not
+signed off yet, and the open items are listed in the README (section Status).
+
+
+Views
+=====
+
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``, where LEVEL is
+``cottontail_tr`` or ``tr_lane``. You need the lane's views wherever you read the top's
+netlist, because the top instantiates ``tr_lane`` eight times.
+
+=================  ======  ==========================================  ==========================================
+View               Levels  Content                                     Use
+=================  ======  ==========================================  ==========================================
+LEF abstract       both    outline, pins, routing obstructions, and    floorplan and route the chip around the
+                           VDD and VSS on M9                           block
+Liberty            both    port timing and power of the finished       chip timing and synthesis with the block
+                           layout at SS, TT and FF                     as a macro
+Verilog netlist    both    routed netlist with the scan chains         gate-level simulation, flat timing, LVS
+                           stitched                                    and equivalence
+SPEF               both    extracted parasitics of the level, one      flat timing with the netlists
+                           file a corner
+SDC                both    constraints of the ``func`` and ``shift``   the block's own timing, and its port
+                           modes                                       budgets
+GDS                top     the top's layout with the cells and the     stream-in at the chip level
+                           eight lanes merged, and the RAMs as empty
+                           cells
+Black-box Verilog  top     the module's ports without a body           RTL simulation and synthesis of the chip
+                                                                       around the block
+=================  ======  ==========================================  ==========================================
+
+Timing
+------
+
+For chip-level timing, read the top's Liberty view at each corner. Every input of the block
+goes into a flop first and every output comes straight from one, so the arcs of that view
+include the block's clock insertion and pass no RAM.
+
+To time the block flat, link the top's netlist over the lane's, read the top's SPEF and then
+the lane's SPEF once for each lane (``read_spef -path u_laneN``), and read the SDC of the mode
+after the parasitics. The constraint files in ``constraints/`` take the mean clock arrival from
+SDC procedures of the sign-off command, which they source. Set the Tcl variable
+``clock_tree_built`` to 1 before you read them, or those procedures time the ports against
+ideal clocks. Add the bound of the lanes' FIFO crossings, ``set_max_delay
+-ignore_clock_latency 1000`` from every ``lane_clk_N`` to ``core_clk`` with the hold check of
+those paths removed, because only the lane's own constraints hold it.
+``checks/flat_timing.tcl`` is a complete session. In the open timer each mode and corner took
+12 to 13 minutes on the release run's layouts (``runs/checks_2.txt``).
+
+Simulation
+----------
+
+Simulate the netlists with the cell and RAM models of the ASAP7 platform and without timing
+checks, as the scan check does (``check-scan-top`` in ``checks/checks.mk``). Hold
+``scan_mode`` and ``scan_en`` low for functional runs. The chains are stitched in the layout
+and the RTL ties ``scan_out`` low, so a test of the chains needs the netlist.
+
+Layout
+------
+
+The platform has no layout of its RAMs, so the GDS holds them as empty cells named
+``fakeram_256x64`` and ``fakeram7_256x32`` at their places in the block. Merge your RAM
+layouts into those cells before you run DRC and LVS on the chip. The block's own DRC and LVS
+took the RAMs as their LEF pins, and its LVS traced the metal to the pins of the cells and
+RAMs, since the kit has no LVS deck (``runs/cottontail_tr_signoff_2.txt``).
+
+
+Clocks
+======
+
+The four clocks are asynchronous to each other. The lane clocks come from the ADC macro with
+an unknown phase each. They follow the same steered synthesizer as ``core_clk``, so they have
+its long-term frequency, and each lane's FIFO absorbs phase wander of up to three words either
+way.
+
+===============  ================================  ========  ==============  ======
+Port             Clock in the constraints          Period    Uncertainty     Mode
+                                                             (setup, hold)
+===============  ================================  ========  ==============  ======
+``core_clk``     ``core_clk``                      1.000 ns  30, 10 ps       func
+``lane_clk[N]``  ``lane_clk_0`` to ``lane_clk_7``  1.000 ns  30, 10 ps       func
+``hclk``         ``hclk``                          4.000 ns  120, 10 ps      func
+``scan_clk``     ``scan_clk``                      10.0 ns   30, 10 ps       shift
+===============  ================================  ========  ==============  ======
+
+``core_clk`` enters on the south edge between lanes 3 and 4 and ``lane_clk[N]`` under lane N.
+The block presents the insertion below, which is the latest clock arrival at a flop with the
+derates of the constraints (release run of commit ``698673e``, ``runs/checks_2.txt``).
+
+=============================================  ========  ========  ========
+Figure                                         SS        FF        Limit
+=============================================  ========  ========  ========
+``core_clk``, port to the latest flop          553.7 ps  349.0 ps  600 ps
+``core_clk``, port to the lanes' pins          347.6 ps  225.6 ps  350 ps
+``core_clk``, lane pin to its latest flop      206.1 ps  123.4 ps  250 ps
+``core_clk`` skew over both levels             35.2 ps   28.2 ps   100 ps
+``lane_clk``, lane pin to its latest flop,     229.3 ps  130.7 ps  350 ps
+worst of the eight lanes
+=============================================  ========  ========  ========
+
+The ``lane_clk`` figures count from the lane's pin and leave out the port buffer under it. The
+ADC capture flops hang on an early branch of each lane clock tree, so the ADC window holds at
+the block's pins and you need not balance ``lane_clk`` against anything outside the block. The
+``hclk`` insertion is not measured by the project's checks, and the Liberty views carry it.
+
+
+Resets
+======
+
+``core_rst_n`` and ``hresetn`` are asynchronous and active low. Each passes a two-flop
+synchronizer of its own domain, and the functional flops take the synchronized reset as a
+synchronous reset, so keep ``core_clk`` and ``hclk`` running while you assert them.
+``lane_rst_n[N]`` is a synchronous input of ``lane_clk[N]``. It is sampled in the capture row
+with the ADC word and must meet the same window, because a release that one lane samples a
+cycle late would misalign that lane without any flag. The ADC macro must release all eight
+on the same word.
+
+Bring the block up in this order:
+
+1. Start ``core_clk``, ``hclk`` and the eight lane clocks.
+2. Assert ``core_rst_n``, ``hresetn`` and all eight ``lane_rst_n`` together.
+3. Release ``core_rst_n`` and ``hresetn``, in either order.
+4. Release all eight ``lane_rst_n`` on the same word, before or after step 3.
+
+The alignment-lost flag is unknown after power-up until all eight lane resets have been
+asserted together, and neither ``core_rst_n`` nor ``hresetn`` clears it, so the first reset must
+include the lanes. After the releases the start rule starts the lanes, and ``eq_valid`` rises
+once the pipeline has filled. An AHB transfer gets ERROR until the bridge has finished its
+reset handshake, a few ``hclk`` cycles after the core reset is released.
+
+A reset of one domain alone has these effects. The transmit pipeline has no reset and passes
+``tx_in`` to ``tx_out`` two cycles later through every reset, and no reset clears the RAMs.
+
+==================================  ==========================================================
+Reset asserted alone                Effect
+==================================  ==========================================================
+all eight ``lane_rst_n``            Every capture row and write side clears, ``ctl_run`` drops
+                                    and ``eq_valid`` goes low. Alignment lost is cleared. After
+                                    the release the lanes restart at word 0.
+``lane_rst_n[N]``                   Lane N's capture row and write side clear. The top marks
+                                    alignment lost, drops ``ctl_run``, masks the loop error and
+                                    drives ``eq_valid`` and the samples low. Only a reset of all
+                                    eight lanes together recovers.
+``core_rst_n``                      The loop, the accumulator, the read sides, the registers
+                                    and the capture and trace control clear, and ``eq_valid``
+                                    goes low. Alignment lost and the lane reset status keep
+                                    their state. After the release the lanes restart at a word
+                                    whose pointer value is a multiple of 16.
+``hresetn``                         The AHB slave and its side of the bridge clear, and
+                                    transfers get ERROR. The core side and the loop are
+                                    untouched.
+==================================  ==========================================================
+
+
+Port budgets
+============
+
+The block was closed against the budgets below. The constraints set them
+(``constraints/cottontail_tr_func.sdc`` and ``constraints/cottontail_tr_shift.sdc``), and
+sign-off holds the same limits (``signoff/cottontail_tr.limits.toml`` and
+``signoff/cottontail_tr.toml``). An input budget is the delay outside the block after the
+launching edge, and an output budget is the time that the receiver needs before the next
+edge. Both count from the mean clock arrival at the block's port registers, so the block's own
+insertion cancels. A minimum of 0 means that you must not change an input before that arrival,
+and that the block holds its outputs until then. Every input is taken as driven by
+``BUFx2_ASAP7_75t_R`` and every output as loaded with 10 fF.
+
+=================  ============================================  ===========  =====================================
+Interface          Ports                                         Clock        Budget
+=================  ============================================  ===========  =====================================
+ADC                ``adc_data_N[95:0]``, ``lane_rst_n[N]``       lane_clk[N]  stable from 350 ps before to 350 ps
+                                                                              after the rising edge at the pin
+                                                                              (input 350 to 650 ps against the
+                                                                              clock at the pin)
+Equalizer          ``eq_data[895:0]``, ``eq_valid``,             core_clk     output 0 to 450 ps
+                   ``eq_skip``, ``eq_stuff``
+Transmit           ``tx_in[767:0]``                              core_clk     input 0 to 550 ps
+Transmit           ``tx_out[767:0]``                             core_clk     output 0 to 550 ps
+Clock synthesizer  ``freq_err[15:0]``                            core_clk     output 0 to 500 ps
+AHB-Lite           ``hsel``, ``haddr``, ``htrans``, ``hwrite``,  hclk         input 0 to 1.6 ns
+                   ``hsize``, ``hburst``, ``hprot``,
+                   ``hwdata``, ``hready``
+AHB-Lite           ``hreadyout``, ``hrdata``, ``hresp``          hclk         output 0 to 1.6 ns
+Resets             ``core_rst_n``, ``hresetn``                   none         at most 1.0 ns to the synchronizers
+Scan, shift mode   every data input                              scan_clk     input 5.0 ns
+Scan, shift mode   every output                                  scan_clk     output 0 to 5.0 ns
+=================  ============================================  ===========  =====================================
+
+In functional mode ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are held low and
+``scan_out`` is not timed. The lane's core-side budgets, which share each core cycle between
+the lane and the top, are derived in `the timing budgets <timing_budgets.rst>`__.
+
+The release run of commit ``698673e`` met these budgets in both modes at SS and FF.
+
+================================================  ==========  ===================================
+Figure                                            Value       Source
+================================================  ==========  ===================================
+top setup slack (SS, functional)                  +58.7 ps    ``runs/cottontail_tr_signoff_2.txt``
+top hold slack (FF, functional and shift)         +18.3 ps    ``runs/cottontail_tr_signoff_2.txt``
+flat setup slack over both levels                 +18.0 ps    ``runs/checks_2.txt``
+flat hold slack over both levels                  +12.5 ps    ``runs/checks_2.txt``
+ADC window, least setup slack at a capture flop   +351.1 ps   `the capture table <capture_skew.rst>`__
+ADC window, least hold slack at a capture flop    +223.5 ps   `the capture table <capture_skew.rst>`__
+================================================  ==========  ===================================
+
+The capture table also names the worst pin of each lane at each corner.
+
+
+Power
+=====
+
+The block has one supply, ``VDD`` at 0.7 V, and its ground ``VSS``. Their pins are the
+full-height M9 straps. M8 and M9 carry power alone, in straps 1.8 um wide that repeat every
+10 um for each rail, with ``VDD`` and ``VSS`` alternating every 5 um. The lanes and RAMs join
+M8 through via stacks, and signals route up to M7.
+
+The block is fed from a bump array on M9, which your bump plan must match
+(``flow/cottontail_tr/pdn.tcl`` and ``flow/cottontail_tr/bumps.tcl``). The bumps form a
+checkerboard of 25 um by 50 um centred on the die, so that each rail has bumps 50 um apart in
+a row and both rails reach every edge. Each 16 um pad lands on one M9 strap of its own rail, or
+on two where it sits midway between them. On the 904.176 x 204.660 um die that gives 36
+columns and 4 rows, 144 bumps of which 72 are ``VDD``.
+
+=========================  ====================================================
+Bump                       Position from the lower left corner of the die
+=========================  ====================================================
+column c (0 to 35)         x = 14.588 + 25 c um, where 14.588 = (904.176 - 35 x 25) / 2
+row r (0 to 3)             y = 27.330 + 50 r um, where 27.330 = (204.660 - 3 x 50) / 2
+rail                       ``VDD`` where c + r is even, ``VSS`` where it is odd
+=========================  ====================================================
+
+``signoff/cottontail_tr.bumps.toml`` lists the points where sign-off feeds each rail, four
+points 4 um apart along every strap under a pad, 432 for each rail.
+
+The static IR drop is at most 3% of each rail in total. A lane's drop adds to the top's at
+the lane's via stacks, so the limit is shared as 2% for the top and 1% for a lane
+(``signoff/cottontail_tr.limits.toml`` and ``signoff/tr_lane.limits.toml``). The analysis
+takes ideal supplies at the bumps, so any drop in the package and the bumps comes on top of
+these figures. It runs on the power of the test workload, with each RAM at 3 mW or more.
+
+=============================  =====  ======================  =========================================
+Level                          Limit  Drop                    Run
+=============================  =====  ======================  =========================================
+top                            2%     1.74%                   release run of commit ``698673e``
+                                                              (``runs/top_route_2.rst``)
+top, V7 cuts split             2%     1.69% VDD, 1.81% VSS    sign-off's DRC and IR drop checks alone
+                                                              on commit ``fa267b5``
+                                                              (``runs/top_route_2.rst``)
+lane                           1%     0.31%                   release run of commit ``698673e``, lane
+                                                              sign-off (README, Targets and results)
+=============================  =====  ======================  =========================================
+
+In the same workload the block draws 224.1 mW at TT with its lanes and RAMs, of which each lane
+draws 16.6 mW (``runs/cottontail_tr_signoff_2.txt`` and ``runs/tr_lane_signoff_2.txt``).
+
+
+Scan
+====
+
+The block has one shift mode on ``scan_clk``. Every flop is scanned except the flops of the
+two reset synchronizers. Each chain stays inside one clock domain and one level, so no chain
+needs a lockup latch, and the chains are stitched by location in the layout
+(``flow/tr_lane/scan.tcl``, at both levels).
+
+=============  ===================  =========================================================
+Port           Functional use       Shift
+=============  ===================  =========================================================
+``scan_mode``  low                  high. Every clock multiplexer of both levels passes
+                                    ``scan_clk``, and both synchronized resets stay inactive.
+``scan_en``    low                  high. Every flop takes its scan input and every clock gate
+                                    is open.
+``scan_clk``   low                  10.0 ns period (100 MHz)
+``scan_in``    low                  driven 5 ns after each rising ``scan_clk`` edge
+``scan_out``   not used             strobed 5 ns before the next rising edge
+=============  ===================  =========================================================
+
+==================  ==================  ================================
+Scan port bits      Level               Chain
+==================  ==================  ================================
+4N                  lane N              ``lane_clk`` chain
+4N+3 to 4N+1        lane N              three ``core_clk`` chains
+38 to 32            top                 seven ``core_clk`` chains
+39                  top                 ``hclk`` chain
+==================  ==================  ================================
+
+The lanes shift from their own ``scan_clk`` pins, which are fed through copies of the
+``core_clk`` branches to the lanes, so that the lanes and the top shift on nearly the same
+edge. A chain can hold inverters, so tell your test tool the inversion of each chain.
+``checks/scan_shift.py`` counts the length and inversion of every chain and writes them to
+``build/checks/scan_shift_cottontail_tr.json``.
+
+==========================================  ===========================  ========================
+Figure                                      Value                        Source
+==========================================  ===========================  ========================
+chains that shift exactly their length      40 of 40, longest 1648       ``runs/checks_2.txt``
+                                            flops
+flat shift setup slack, SS and FF           +2310.9 ps, +1696.3 ps       ``runs/checks_2.txt``
+flat shift hold slack, SS and FF            +36.8 ps, +13.5 ps           ``runs/checks_2.txt``
+==========================================  ===========================  ========================
+
+Only shift is constrained. No SDC covers a capture cycle (``scan_mode`` high with ``scan_en``
+low), so its timing has not been checked. The RAMs are outside the chains.
+
+
+Estimates
+=========
+
+The platform gives its RAMs a single typical Liberty view and no layout, so these figures rest
+on estimates.
+
+* The slack of every path into or out of a RAM. The constraints derate the RAMs by 10% either
+  way at every corner, and sign-off marks these paths as estimates. No port path of the
+  block passes a RAM.
+* The power of the RAMs, taken as at least 3 mW each (39 mW for the thirteen), and with it the
+  block's 224.1 mW and the IR drop of the top.
+* The DRC and LVS of the top, where the RAMs are empty cells checked as their LEF pins.
+
+To refresh the figures after a new layout, run ``make signoff`` and take the new values from
+its run records. It ends with the project's own checks, which regenerate the capture table
+(``CHECK_RUN`` names the run in it). ``make pictures`` and ``make adc-pins`` redraw the
+pictures and regenerate the ADC pin order from the final layouts.
+
+
+.. include:: adc_pins.rst

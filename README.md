@@ -103,6 +103,7 @@ steps.
 | `make place-top`, `make gds-top` | top placement, and the top through routing to its GDS |
 | `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of each and the own checks, in about 2 hours (`SIGNOFF_OPTIONS='-j 10 --record'` passes options to the sign-off runs) |
 | `make checks` | the project's own checks (`checks/README.rst`) |
+| `make pictures`, `make adc-pins` | the pictures in `doc/images/` and the ADC pin order, from the final DEF of each level (`DOC_TOP_DEF`, `DOC_LANE_DEF`) |
 | `python3 -m model.selftest` | reference model self-test |
 | `python3 -m model.generate_cases` | regenerates the bench cases in `tests/cases/` |
 
@@ -121,4 +122,7 @@ scripts use OpenROAD commands and variables.
 - `doc/timing_budgets.rst`: the lane's core-side port budgets
 - `doc/design_review.rst`: the plan reviews and their fixes
 - `doc/capture_skew.rst`: the per-lane capture table (generated)
+- `doc/integration.rst`: the integration guide for the chip team (views, clocks, resets, port
+  budgets, power and bumps, scan)
+- `doc/adc_pins.rst`: the ADC pin order of every lane on the south edge (generated)
 - `runs/`: the table of runs and a record of each run that decided something
