@@ -80,3 +80,12 @@ check-scan-top:
 		--macro-model $(PLATFORM)/verilog/fakeram_256x64.v --macro-model $(PLATFORM)/verilog/fakeram7_256x32.v \
 		--models $(PLATFORM)/verilog/stdcell --simulator '$(SCAN_SIMULATE)' \
 		--build $(CHECKS_DIR)/scan/cottontail_tr --json $(CHECKS_DIR)/scan_shift_cottontail_tr.json
+
+# Placed cells by class at each level, and the top's buffers by net group, from the final layouts
+.PHONY: cell-classes
+cell-classes:
+	$(PYTHON) checks/cell_classes.py --lane $(BUILD)/tr_lane/final/tr_lane.def \
+		--top $(BUILD)/cottontail_tr/final/cottontail_tr.def \
+		$(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		--lef $(PLATFORM)/lef/fakeram_256x64.lef --lef $(PLATFORM)/lef/fakeram7_256x32.lef \
+		--table doc/cell_classes.rst --json $(CHECKS_DIR)/cell_classes.json
