@@ -470,6 +470,33 @@ Floorplan
 
 The outline follows from the cell estimates and is revised after the first synthesis.
 
+Size
+----
+
+The lane was planned at 27,000 cells and synthesizes to 26,886. The top was planned at
+15,000 cells with the two transmit stages, and synthesizes to 10,737 with its 13 SRAMs and
+8 lanes, so its planned size is 10,700 cells: 4,096 flip-flops, 14 clock gates and about
+6,600 logic cells. The flip-flops are made up as below. Synthesis flattens the top, so its
+logic cells are counted as a whole.
+
+==========================================  =========
+Flip-flops                                  Count
+==========================================  =========
+transmit stages (``u_tx_pipeline``)         1,536
+equalizer outputs (``u_eq_output``)         911
+capture staging and control (``u_capture``) 806
+lane boundary pipelines (``g_converter``)   276
+error sum (``u_error_sum``)                 165
+loop filter and accumulator                 107
+AHB slave, bridge and control registers     186
+alignment, start, trace and resets          109
+total                                       4,096
+==========================================  =========
+
+The placed cells per class, with the clock tree, repair and hold buffers, port buffers and
+taps, are counted from the final layouts by ``make cell-classes`` into
+`the cell classes <cell_classes.rst>`__.
+
 Lane
 ----
 
@@ -536,12 +563,26 @@ Clocking
 ========
 
 ``core_clk`` has at most 100 ps of skew across both levels and 600 ps of insertion. The
-insertion is split as at most 350 ps from the ``core_clk`` port to the lanes'
-``core_clk`` pins and at most 250 ps inside a lane. The port sits at the south centre
+insertion is split as at most 370 ps from the ``core_clk`` port to the lanes'
+``core_clk`` pins and at most 230 ps inside a lane. The port sits at the south centre
 between lanes 3 and 4, the top's trunk runs along the channel above the lane row, and both
 levels build the tree on M5 and above with strong LVT buffers. The top balances against
-the clock latency in the lane's timing views, and the SRAM clock pins hang on the register
-tree.
+the clock latency in the lane's timing views, so the top's share is the total less the
+lane's insertion.
+
+The split follows the lane's measured tree. Its registers are clocked 206 ps after its
+``core_clk`` pin at SS, and its slow timing view gives 197 to 227 ps over the view's slew
+range, against 250 ps planned. The planned split of 350 and 250 ps left the top 2.4 ps at
+the lane pins (347.6 ps at SS) while the lane kept 44 ps. With 370 and 230 ps each level
+keeps at least 20 ps, and the total stays 600 ps. The figures come from the project's own
+clock check on the release run of commit 698673e.
+
+The SRAM clock pins hang on the register tree, each through its own buffer a few levels
+above the leaf next to it, so that the SRAM is clocked at least 50 ps ahead of the
+registers that write it at FF. The SRAMs ask 50 ps of hold at every corner, and on a leaf
+level with their writers they took about 800 data pins of hold buffers. The writes into
+the SRAMs have over 180 ps of setup slack at SS, so the lead costs no setup. The SRAMs are
+not registers of the skew and insertion figures above.
 
 In shift mode the top's registers take ``scan_clk`` through the ``core_clk`` mux and tree,
 while each lane clocks its registers from its own ``scan_clk`` pin. Those pins are fed
@@ -549,6 +590,14 @@ through copies of the ``core_clk`` branches that lead to the lanes' ``core_clk``
 with delay buffers at their root, so that the lanes and the top shift on nearly the same
 edge. Fed straight from the port, the lanes launched 1.5 ns ahead of the top's registers
 at SS and missed hold on every path into the top.
+
+``scan_clk`` enters on the west edge and runs as one long net to the ``core_clk`` and
+``hclk`` muxes. A clock buffer beside each mux drives its scan inputs and, at the
+``core_clk`` mux, the root of the copies. Without it the slow edge of the long net made the
+``core_clk`` mux take 260 ps in shift at FF, with its two scan arcs 190 ps apart, and the
+lanes then shifted 110 ps earlier than the copies were set for. Delay buffers ahead of the
+``hclk`` mux's scan buffer bring the ``hclk`` registers to within 10 ps of the ``core_clk``
+registers in shift, averaged over SS and FF.
 
 ``lane_clk`` has at most 350 ps of insertion inside the lane. The capture row hangs on an
 early branch, so that clock arrival minus data arrival at the capture flops is near zero.

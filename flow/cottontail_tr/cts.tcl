@@ -45,6 +45,58 @@ foreach port {core_clk hclk} {
 }
 detailed_placement
 
+# Find the driver of a net
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Find the mux input that scan_clk reaches through buffers alone
+proc scan_input_of {mux} {
+    global block
+    set port_net [[$block findBTerm scan_clk] getNet]
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        while {$net ne $port_net} {
+            set driver [driver_of $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$net eq $port_net} {
+            return [$iterm getNet]
+        }
+    }
+    error "scan_clk reaches [$mux getName] through more than buffers"
+}
+
+# Drive the scan inputs of each clock mux from a clock buffer beside it
+# scan_clk comes from the west edge on one long net to both muxes. Its slow edge made the
+# core_clk mux take 260 ps in shift at FF, with its two scan arcs 190 ps apart, which the
+# copies of the core_clk branches to the lanes could not follow.
+set dbu [$block getDbUnitsPerMicron]
+set scan_mux_buffers {}
+foreach port {core_clk hclk} {
+    set mux [dict get $clock_muxes $port]
+    set net [scan_input_of $mux]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $mux} {
+            lappend pins [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    lassign [$mux getLocation] x y
+    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name scan_mux_buffer_$port -net_name scan_mux_$port]
+    lappend scan_mux_buffers [$block findInst [get_full_name $buffer]]
+    puts "Scan clock: [llength $pins] scan inputs of the $port mux driven by [get_full_name $buffer]"
+}
+detailed_placement
+
 # Build the trees on M5 and above with strong LVT buffers, balanced against the lanes'
 # clock latency from their views
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}[clock_tree_options]
@@ -190,6 +242,7 @@ proc driver_location {net} {
 # at that leaf's far registers past the 60 ps that sign-off allows at TT.
 set leaves {}
 set count 0
+set sram_buffers {}
 foreach sram $srams {
     lassign $sram inst root_name
     if {![dict exists $leaves $root_name]} {
@@ -221,6 +274,7 @@ foreach sram $srams {
     $buffer setLocation [expr {min(max(int($pin_x), [$core xMin]), [$core xMax])}] \
         [expr {min(max(int($pin_y), [$core yMin]), [$core yMax])}]
     $buffer setPlacementStatus PLACED
+    lappend sram_buffers [$inst getName] $buffer
     puts [format "Clock tree: %s hangs on a copy of %s, %.1f um from it" [$inst getName] [$leaf_buffer getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     incr count
@@ -230,34 +284,6 @@ foreach sram $srams {
 # In shift, each lane clocks its registers from its scan_clk pin and the top clocks its own
 # through the core_clk tree. Fed straight from the port, the lanes launched 1.5 ns ahead of
 # the top's registers at SS and missed hold on every path into the top by up to 750 ps.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-# Find the mux input that scan_clk reaches through buffers alone
-proc scan_input_of {mux} {
-    global block
-    set port_net [[$block findBTerm scan_clk] getNet]
-    foreach iterm [$mux getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        while {$net ne $port_net} {
-            set driver [driver_of $net]
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-            set net [[$driver findITerm A] getNet]
-        }
-        if {$net eq $port_net} {
-            return [$iterm getNet]
-        }
-    }
-    error "scan_clk reaches [$mux getName] through more than buffers"
-}
-
 # Remove the buffers that drive nothing once a load has left their net
 proc remove_unloaded {net} {
     global block
@@ -345,7 +371,81 @@ while {[set lead [scan_clock_lead]] > $scan_clock_lead_limit && $delays < 12} {
 puts [format "Scan clock: %d delay buffers at the root, lanes' scan_clk pins lead by %.1f ps on average" $delays $lead]
 detailed_placement
 estimate_parasitics -placement
+
+# Delay the scan clock into the hclk mux until the hclk registers shift on nearly the same
+# edge as the core_clk registers, averaged over both corners
+# In shift both trees carry scan_clk, and the hclk tree is about 250 ps shorter at SS, which
+# cost hold buffers on every path between the bus slave and the core side.
+proc register_clock_pins {clock step} {
+    set pins {}
+    set index 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} continue
+        if {[incr index] % $step == 0} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+proc shift_lag {early_pins late_pins} {
+    global timing_corners
+    set lags {}
+    foreach corner $timing_corners {
+        lassign [arrival_spread $early_pins shift_$corner] - early
+        lassign [arrival_spread $late_pins shift_$corner] - late
+        lappend lags [expr {$late - $early}]
+    }
+    expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}
+}
+
+set hclk_pins [register_clock_pins hclk 1]
+set core_pins [register_clock_pins core_clk 20]
+set hclk_delays {}
+while {[set lag [shift_lag $hclk_pins $core_pins]] > $scan_clock_lead_limit && [llength $hclk_delays] < 24} {
+    set count [llength $hclk_delays]
+    set buffer [insert_buffer -buffer_cell $scan_delay_buffer -load_pins [get_pins "[[lindex $scan_mux_buffers 1] getName]/A"] \
+        -buffer_name hclk_scan_delay_$count -net_name hclk_scan_delay_$count]
+    lappend hclk_delays [$block findInst [get_full_name $buffer]]
+    estimate_parasitics -placement
+}
+puts [format "Scan clock: %d delay buffers ahead of the hclk mux, hclk registers lead the core_clk registers by %.1f ps on average in shift" \
+    [llength $hclk_delays] $lag]
+detailed_placement
+estimate_parasitics -placement
+
+# Clock each SRAM ahead of the registers that write it
+# The SRAMs ask 50 ps of hold at every corner, which cost about 800 data pins some 30 ps of
+# hold buffers each at FF. Each SRAM's clock buffer moves up its branch until the clock pin
+# leads by that much at FF. The writes into the SRAMs have over 180 ps of setup to give.
+set sram_clock_lead 50.0
+foreach {name buffer} $sram_buffers {
+    set pin $name/clk
+    set start [lindex [rise_arrival $pin FF] 0]
+    set net [[$buffer findITerm A] getNet]
+    set lead 0.0
+    set levels 0
+    while {$lead < $sram_clock_lead} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set lead [expr {$start - [lindex [rise_arrival $pin FF] 0]}]
+        incr levels
+    }
+    puts [format "Clock tree: %s clocked %.1f ps earlier at FF from %d levels up" $name $lead $levels]
+}
+detailed_placement
+estimate_parasitics -placement
 report_stage cts_built
+
+# Keep the buffers of the scan clock from the repairs
+foreach inst [concat $scan_mux_buffers $hclk_delays] {
+    $inst setDoNotTouch 1
+}
 
 # Repair setup at the slow corner and hold at both corners in both modes, then legalize
 repair_timing -setup

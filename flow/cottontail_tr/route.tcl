@@ -13,7 +13,7 @@ report_stage global_route {"global route: no overflow"}
 
 # Repair on the global routes and bring the routes up to date
 global_route -start_incremental
-repair_and_legalize -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_and_legalize -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent {*}[route_hold_options]
 global_route -end_incremental
 estimate_parasitics -global_routing
 
@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 if {[worst_slack max SS] < 0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent {*}[route_hold_options]
     detailed_placement
     global_connect
     global_route -end_incremental

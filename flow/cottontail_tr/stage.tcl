@@ -14,6 +14,10 @@ set route_iterations 64
 set route_slack_allowance 20
 set route_setup_margin 10
 set hold_margin 10
+
+# Aim the hold repair on the global routes at less, since the ECO stage repairs what detailed
+# routing takes back on the extracted wires
+set route_hold_margin 5
 set eco_hold_margin 2
 
 # Let hold repair add buffers up to 60% of the cells, above the default 20%
@@ -33,6 +37,13 @@ set scan_delay_buffer BUFx2_ASAP7_75t_R
 set scan_clock_lead_limit 10.0
 
 proc clock_tree_options {} {
+    return {}
+}
+
+proc repair_settings {} {
+}
+
+proc route_hold_options {} {
     return {}
 }
 
@@ -92,6 +103,7 @@ proc open_corners {stage built} {
         read_sdc -mode func $::env(TOP_SDC)
     }
     set_layout_settings
+    repair_settings
 }
 
 proc save_corners {stage} {
@@ -155,7 +167,7 @@ proc report_stage {stage {notes {}}} {
         set pins {}
         foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
             set cell [get_cells -of_objects $pin]
-            if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+            if {[get_property $cell is_macro] || [get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} continue
             lappend pins [get_full_name $pin]
         }
         foreach corner $timing_corners {
