@@ -38,6 +38,8 @@ NAME_RULES = [(kind, label, re.compile(pattern)) for kind, label, pattern in (
     ("clock tree buffers", "sram_clock_buffer_*", r"sram_clock_buffer_"),
     ("clock tree buffers", "scan_clock_buffer_*", r"scan_clock_buffer_"),
     ("clock tree buffers", "scan_clock_delay_*", r"scan_clock_delay_"),
+    ("clock tree buffers", "scan_mux_buffer_*", r"scan_mux_buffer_"),
+    ("clock tree buffers", "hclk_scan_delay_*", r"hclk_scan_delay_"),
     ("clock tree buffers", "capture_clock_buffer_*", r"capture_clock_buffer_"),
     ("clock tree buffers", "lane_clock_root_buffer", r"lane_clock_root_buffer$"),
     ("port buffers", "port_buffer_*", r"port_buffer_"),
