@@ -11,9 +11,47 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route {"global route: no overflow"}
 
+# Find the buffers and inverters that a port drives through buffers and inverters alone
+proc port_tree {port} {
+    set block [ord::get_db_block]
+    set cells {}
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]] || $inst in $cells} continue
+            lappend cells $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+    return $cells
+}
+
 # Repair on the global routes and bring the routes up to date
 global_route -start_incremental
 repair_and_legalize -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent {*}[route_hold_options]
+
+# Size the buffers and inverters behind scan_en and scan_mode up to x4
+# Case analysis holds these nets in both modes, so the repairs leave them alone. Sign-off
+# read up to 356 ps of slew on them, against 320, behind x1 and x2 cells that setup repair
+# had put there.
+set db [ord::get_db]
+set resized 0
+foreach port {scan_en scan_mode} {
+    foreach inst [port_tree $port] {
+        if {![regexp {^(BUF|INV)x([0-9]+)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> kind size flavour] || $size >= 4} continue
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster ${kind}x4_ASAP7_75t_$flavour]
+        $inst setDoNotTouch $kept
+        incr resized
+    }
+}
+puts "Scan enable and mode: $resized buffers and inverters sized up to x4"
+detailed_placement
+global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
 
