@@ -48,14 +48,27 @@ $(TOP_NETLIST): $(call content,$(RTL) $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/vie
 		-views $(LANE_DIR)/views/tr_lane_SS.lib -out $(@D) 2>&1 | tee $(@D)/synth.log
 
 # Whole sign-off of both levels from a clean checkout, then the project's own checks.
-# Every step runs even when an earlier one fails, and the target fails at the end.
+# Both levels are built first, and their sign-off runs then go side by side, each with its
+# log in build/logs/. Every step runs even when an earlier one fails, and the target fails
+# at the end.
 .PHONY: signoff signoff-lane signoff-top
 signoff:
+	@mkdir -p $(BUILD)/logs
 	@failed=""; \
-	for target in signoff-lane signoff-top checks; do \
-		echo "== $$target"; \
-		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	echo "== build"; \
+	$(MAKE) --no-print-directory $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cottontail_tr.gds || failed=" build"; \
+	echo "== signoff-lane and signoff-top, logs in $(BUILD)/logs/signoff-lane.log and signoff-top.log"; \
+	for target in signoff-lane signoff-top; do \
+		($(MAKE) --no-print-directory $$target > $(BUILD)/logs/$$target.log 2>&1; echo $$? > $(BUILD)/logs/$$target.status) & \
 	done; \
+	wait; \
+	for target in signoff-lane signoff-top; do \
+		echo "== $$target"; \
+		cat $(BUILD)/logs/$$target.log; \
+		[ "$$(cat $(BUILD)/logs/$$target.status)" = 0 ] || failed="$$failed $$target"; \
+	done; \
+	echo "== checks"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Pass more options to the sign-off runs, such as SIGNOFF_OPTIONS='-j 10 --record'
