@@ -151,3 +151,46 @@ bench run (by its ``+test=`` name) that covers each case.
 The shift-mode hold at chain hand-offs between levels was raised and not taken as a
 finding, because every lane chain has its own top-level scan port and no chain crosses a
 level or a clock domain.
+
+Layout review
+-------------
+
+The first signed-off layouts were reviewed against the placed cell count, the clock
+insertion split and the mutants that the benches left alive. Findings P1 to P3 changed
+the design or the specification. The two surviving mutants were answered in the top
+testbench alone (``runs/mutants_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The top placed 65,330 cells for 10,757 of logic and registers. The router's repair
+       buffered 19,891 nets into and over the lanes and SRAMs against crosstalk, a slow
+       ``scan_clk`` edge at the clock muxes put the lanes 113 ps ahead of the top in shift
+       at FF, and the SRAMs' 50 ps hold drew buffers on about 800 data pins.
+     - medium
+     - Crosstalk cures off, with the ``scan_en`` and ``scan_mode`` trees sized to x4; a clock
+       buffer at each mux's scan inputs and ``hclk`` aligned to ``core_clk`` in shift; each
+       SRAM clocked at least 50 ps ahead of its writers at FF; hold padding on the global
+       routes only where the margin is missed. The top now places 34,424 cells.
+     - ``make cell-classes`` (`the cell classes <cell_classes.rst>`__), sign-off slack and
+       electrical, ``runs/top_route_3.rst``
+   * - P2
+     - ``core_clk`` reached the lanes' pins 347.6 ps after the port at SS, 2.4 ps inside the
+       350 ps share, while the lane used 206 ps of its 250 ps.
+     - low
+     - The split is re-derived from the lane's measured tree as 370 ps for the top and
+       230 ps for a lane. The 600 ps total and the 100 ps skew stay.
+     - the project's clock check (``checks/clocks.py``)
+   * - P3
+     - The top was planned at 15,000 cells and synthesizes to 10,737.
+     - low
+     - The planned size is 10,700 cells, with the flip-flops counted by module in the
+       specification. No function was added or removed.
+     - sign-off size check, ``make cell-classes``
