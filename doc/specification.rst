@@ -435,6 +435,12 @@ exactly once, and a transfer is never performed twice. The ``hclk`` side answers
 transfer with ERROR while the indication is high. The outcomes of every such meeting are
 listed in `the interface description <interface.rst>`__.
 
+The handshake assumes that ``core_clk`` is at least 1.5 times as fast as ``hclk``. The core
+side takes a held transfer at most three ``core_clk`` edges after the request rises, and a
+bus reset drops a pending request and loads the next, refused transfer within two ``hclk``
+edges. With three core periods longer than two bus periods (a core period above 2.67 ns at
+the 4 ns ``hclk``), the core can take the refused transfer in place of the dropped one.
+
 
 Capture and trace
 =================
