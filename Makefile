@@ -37,6 +37,7 @@ TOP_NETLIST := $(TOP_DIR)/synth/cottontail_tr.v
 include flow/tr_lane.mk
 -include flow/cottontail_tr.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # Top synthesis, with the hardened lane as a black box timed by its slow view
 .PHONY: synth-top
