@@ -5,6 +5,7 @@ set corner $::env(CHECK_CORNER)
 set out $::env(CHECK_OUT)
 set lanes $::env(CHECK_INSTANCES)
 file mkdir $out
+source [file dirname [info script]]/session.tcl
 
 # Read the cells of the corner, all three threshold flavours, and the SRAMs
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -66,13 +67,6 @@ foreach line [split $annotation \n] {
 puts "Loaded nets without parasitics: [llength $unannotated]"
 
 # Report setup and hold
-proc figure {command} {
-    sta::with_output_to_variable text [list {*}$command -digits 3]
-    if {![regexp {(-?[0-9.]+(?:e[-+]?[0-9]+)?)\s*$} [string trim $text] -> value]} {
-        error "cannot read a figure from '$command': $text"
-    }
-    return $value
-}
 set summary [open $out/summary.tsv w]
 puts $summary "mode\t$mode"
 puts $summary "corner\t$corner"
@@ -89,6 +83,7 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 set unannotated_file [open $out/unannotated.txt w]
 puts $unannotated_file [join $unannotated \n]
 close $unannotated_file
+write_endpoint_slacks $out/endpoints.tsv $lanes
 
 if {$mode ne "func"} {
     puts "Wrote $out"

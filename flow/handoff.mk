@@ -18,7 +18,7 @@ define show_view
 @echo "wrote $@ ($$(stat -c %s $@) bytes)"
 endef
 
-.PHONY: handoff handoff-lane handoff-top
+.PHONY: handoff handoff-lane handoff-top handoff-timing
 handoff: $(HANDOFF_LANE_VIEWS) $(HANDOFF_TOP_VIEWS)
 	$(PYTHON) $(HANDOFF_FLOW)/readme.py --folder $(HANDOFF_DIR) $(addprefix --corner ,$(HANDOFF_CORNERS)) $^
 
@@ -97,3 +97,13 @@ $(HANDOFF_TOP)/cottontail_tr_blackbox.v: $(call content,$(TOP_DIR)/final/cottont
 	$(PYTHON) $(HANDOFF_FLOW)/blackbox.py --top cottontail_tr --netlist $(TOP_DIR)/final/cottontail_tr.v \
 		--lef $(HANDOFF_TOP)/cottontail_tr.lef --out $@
 	$(show_view)
+
+# Top timed with the lane's models against the flat timing of the final layouts, at the
+# corners of the flat check, whose sessions must be there
+handoff-timing: $(call content,$(foreach corner,$(CHECK_CORNERS),$(TOP_LANE_VIEWS)/tr_lane_$(corner).lib))
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) checks/model_vs_flat.py --top cottontail_tr --top-netlist $(BUILD)/signoff/cottontail_tr/layout/final.v \
+		--top-spef '$(BUILD)/signoff/cottontail_tr/parasitics/{corner}.spef' --model '$(TOP_LANE_VIEWS)/tr_lane_{corner}.lib' \
+		--sdc func=constraints/cottontail_tr_func.sdc --sdc shift=constraints/cottontail_tr_shift.sdc \
+		$(addprefix --corner ,$(CHECK_CORNERS)) --timer '$(STA)' --flat $(CHECKS_DIR)/flat \
+		--out $(CHECKS_DIR)/model --json $(CHECKS_DIR)/model_vs_flat.json --table $(HANDOFF_DIR)/model_vs_flat.txt

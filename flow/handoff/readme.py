@@ -29,6 +29,10 @@ driving cells and derates, so you apply your own at the chip. The scan ports are
 by case analysis there, and `scan_clk` is timed apart from the functional clocks, so the
 models also hold the arcs that the chip times in shift mode. The SRAMs have a single
 typical Liberty view, which every corner reads.
+
+`make handoff-timing` writes `model_vs_flat.txt` beside this file. It gives the top's worst
+slack timed with the lane's models and timed flat through the lanes' own netlists, in each
+mode and at each corner of the flat check, and the endpoint where the two differ most.
 """
 
 CONSTRAINTS = """\

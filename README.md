@@ -102,6 +102,7 @@ steps.
 | `make place-lane`, `make route-lane`, `make views-lane` | lane placement, routing and hand-off views |
 | `make place-top`, `make gds-top` | top placement, and the top through routing to its GDS |
 | `make handoff` | writes the hand-off views of both levels from the finished layouts into `build/handoff/`, with a README there that describes them |
+| `make handoff-timing` | times the top with the lane's models and compares it with the flat timing of the final layouts, which `make check-flat-timing` must have run (`build/handoff/model_vs_flat.txt`) |
 | `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of each and the own checks, in about 2 hours (`SIGNOFF_OPTIONS='-j 10 --record'` passes options to the sign-off runs) |
 | `make checks` | the project's own checks (`checks/README.rst`) |
 | `make pictures`, `make adc-pins` | the pictures in `doc/images/` and the ADC pin order, from the final DEF of each level (`DOC_TOP_DEF`, `DOC_LANE_DEF`) |
