@@ -1,19 +1,19 @@
 name,figure,value
 cottontail_tr,bench_loop_latency_cycles,16
 cottontail_tr,bench_samples_per_cycle,128
-cottontail_tr,cell_area_um2,7668.25
+cottontail_tr,cell_area_um2,4027.75
 cottontail_tr,core_area_um2,173756
 cottontail_tr,die_area_um2,185049
 cottontail_tr,excepted_endpoints,198
 cottontail_tr,exceptions,16
-cottontail_tr,hold_slack_ns,0.018339
+cottontail_tr,hold_slack_ns,0.010864
 cottontail_tr,max_delays_ns,1
 cottontail_tr,period_ns,1
-cottontail_tr,power_mw,224.13
-cottontail_tr,setup_slack_ns,0.058652
+cottontail_tr,power_mw,208.743
+cottontail_tr,setup_slack_ns,0.051734
 cottontail_tr,synth_cells,10737
 cottontail_tr,timed_endpoints,24051
-cottontail_tr,wire_length_um,1.40385e+06
+cottontail_tr,wire_length_um,1.35491e+06
 tr_lane,bench_loop_latency_cycles,16
 tr_lane,bench_samples_per_cycle,128
 tr_lane,cell_area_um2,4899.49
