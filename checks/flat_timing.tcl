@@ -47,6 +47,24 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_clocks lane_clk_*] -to [get_clocks core_clk]
 }
 
+# Hold each lane's functional clock inputs low in shift, as the lane's own constraints do
+# In shift the top's trees carry scan_clk to the lanes' core_clk and lane_clk pins too. Each
+# lane's clock mux then passes its scan_clk input: the mapped cell computes
+# (scan + !scan_mode) & (clock + scan_mode) & (scan + clock), which is scan whenever
+# scan_mode is high, whatever the functional clock does. Its redundant arc from the clock
+# input would otherwise time the lane's registers from the later of both edges.
+if {$mode eq "shift"} {
+    foreach lane $lanes {
+        foreach port {core_clk lane_clk} {
+            set buffers [get_cells -of_objects [get_pins -of_objects [get_nets $lane/$port] -filter "direction == input"]]
+            if {[llength $buffers] != 1} {
+                error "$lane/$port drives [llength $buffers] cells, not its port buffer alone"
+            }
+            set_case_analysis 0 [get_pins -of_objects $buffers -filter "direction == output"]
+        }
+    }
+}
+
 # Count loaded nets without parasitics, tie cells aside
 sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
