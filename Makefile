@@ -60,7 +60,9 @@ signoff:
 	$(MAKE) --no-print-directory $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cottontail_tr.gds || failed=" build"; \
 	echo "== signoff-lane and signoff-top, logs in $(BUILD)/logs/signoff-lane.log and signoff-top.log"; \
 	for target in signoff-lane signoff-top; do \
-		($(MAKE) --no-print-directory $$target > $(BUILD)/logs/$$target.log 2>&1; echo $$? > $(BUILD)/logs/$$target.status) & \
+		rm -f $(BUILD)/logs/$$target.status; \
+		($(MAKE) --no-print-directory $$target > $(BUILD)/logs/$$target.log 2>&1 && echo 0 > $(BUILD)/logs/$$target.status \
+			|| echo 1 > $(BUILD)/logs/$$target.status) & \
 	done; \
 	wait; \
 	for target in signoff-lane signoff-top; do \
