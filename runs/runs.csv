@@ -11,3 +11,10 @@ route-2,cottontail_tr,291dab6,clock trees,0.5,0,15.8,,,45493,81355,hold over bot
 route-2,cottontail_tr,291dab6,global route,-58.6,-1225.9,13.3,0,,45493,81355,before the global-route repair
 route-2,cottontail_tr,291dab6,global repair,10.2,0,16.4,0,,66980,83375,repair buffered 6508 long wires (24398 buffers) and removed 10342 again
 route-2,cottontail_tr,291dab6,final,42.6,0,15.6,0,0,66980,83375,filled; extracted parasitics; M5 straps end 1 um short of the lanes
+signoff-2,tr_lane,698673e,sign-off,18.0,0,12.5,0,0,,4899,release run 2; 25 checks passed; sdc on lane_rst_n open (limit misstated the window)
+signoff-2,cottontail_tr,698673e,sign-off,58.7,0,18.3,0,223,,7668,release run 2; 28 checks passed; DRC V7.M7.EN.1 failed; levels open
+signoff-3,tr_lane,fa267b5,sign-off,18.0,0,12.5,0,0,,4899,SIGNOFF PASS with the limits of cfb23e4; figures recorded
+route-3,cottontail_tr,299729d,clock trees,22.1,0,15.9,,,34177,79508,hold over both modes; scan clock buffered at the muxes; SRAMs clocked 50 ps early
+route-3,cottontail_tr,299729d,global route,-102.3,-7244.0,-50.6,0,,34177,79508,before the global-route repair
+route-3,cottontail_tr,299729d,global repair,5.7,0,6.9,0,,34415,79708,crosstalk cures off (8 buffers); hold padded only where missed (7 buffers); scan_en and scan_mode trees at x4
+route-3,cottontail_tr,299729d,final,56.8,0,14.8,0,0,34415,79708,filled; extracted parasitics; ECO found nothing to repair
