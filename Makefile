@@ -49,26 +49,27 @@ $(TOP_NETLIST): $(call content,$(RTL) $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/vie
 		-views $(LANE_DIR)/views/tr_lane_SS.lib -out $(@D) 2>&1 | tee $(@D)/synth.log
 
 # Whole sign-off of both levels from a clean checkout, then the project's own checks.
-# Both levels are built first, and their sign-off runs then go side by side, each with its
-# log in build/logs/. Every step runs even when an earlier one fails, and the target fails
-# at the end.
+# Both levels are built first. Their sign-off runs then go side by side, each with its log
+# in build/logs/, straight from the sign-off command rather than from two makes, which
+# would race on the content stamps. Every step runs even when an earlier one fails, and the
+# target fails at the end.
 .PHONY: signoff signoff-lane signoff-top
 signoff:
 	@mkdir -p $(BUILD)/logs
 	@failed=""; \
 	echo "== build"; \
 	$(MAKE) --no-print-directory $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cottontail_tr.gds || failed=" build"; \
-	echo "== signoff-lane and signoff-top, logs in $(BUILD)/logs/signoff-lane.log and signoff-top.log"; \
-	for target in signoff-lane signoff-top; do \
-		rm -f $(BUILD)/logs/$$target.status; \
-		($(MAKE) --no-print-directory $$target > $(BUILD)/logs/$$target.log 2>&1 && echo 0 > $(BUILD)/logs/$$target.status \
-			|| echo 1 > $(BUILD)/logs/$$target.status) & \
+	echo "== sign-off of tr_lane and cottontail_tr, logs in $(BUILD)/logs/"; \
+	for level in tr_lane cottontail_tr; do \
+		rm -f $(BUILD)/logs/signoff_$$level.status; \
+		($(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_OPTIONS) > $(BUILD)/logs/signoff_$$level.log 2>&1 \
+			&& echo 0 > $(BUILD)/logs/signoff_$$level.status || echo 1 > $(BUILD)/logs/signoff_$$level.status) & \
 	done; \
 	wait; \
-	for target in signoff-lane signoff-top; do \
-		echo "== $$target"; \
-		cat $(BUILD)/logs/$$target.log; \
-		[ "$$(cat $(BUILD)/logs/$$target.status)" = 0 ] || failed="$$failed $$target"; \
+	for level in tr_lane cottontail_tr; do \
+		echo "== sign-off of $$level"; \
+		cat $(BUILD)/logs/signoff_$$level.log; \
+		[ "$$(cat $(BUILD)/logs/signoff_$$level.status)" = 0 ] || failed="$$failed signoff-$$level"; \
 	done; \
 	echo "== checks"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
