@@ -34,7 +34,9 @@ counts all four passes::
 Since ``n3`` feeds nothing but a3, the column's output is the same for every mu. The
 sign-off's own proof of this mutant ends undecided, with an empty log, so the check keeps
 it as a survivor. An equivalence run of the column alone in Yosys (``equiv_simple`` and
-``equiv_induct``) had not finished after 15 minutes and was stopped.
+``equiv_induct``) had not finished after 15 minutes and was stopped. The equivalence checker
+of the flow later proved the column with the mutant equal to the column without it (see
+Formal check of survivor 28 below).
 
 Survivor 102
 ------------
@@ -108,3 +110,58 @@ Control logic      19 of 20, survivor 102   19 of 20, survivor 102
 
 ``make bench`` passed all 15 runs (12 of the top, 3 of the lane), and the coverage check
 run alone gave 100% of lines and 99.4% of branches, as before.
+
+Formal check of survivor 28
+---------------------------
+
+The equivalence checker proves that ``farrow_column`` with mutant 28 is equivalent to the
+unmutated module at its ports. The copies of ``rtl/farrow_column.v``, ``rtl/horner_stage.v``
+and ``rtl/tr_defines.vh`` were taken from commit ``570b898`` and checked outside the
+repository. ``tr_lane`` overrides no parameter of its columns, so the check uses the same
+values as the lane (``MU_BITS`` of 8 from ``TR_MU_BITS``, and Horner stages of 11 to 12, 12
+to 13 and 13 to 13 bits). The mu inputs are left free, which also covers digit codes that
+``booth_recode`` never produces. The copy clears bit 4 of the 12-bit ``x3 - x0``. Because
+the difference always fits in 7 bits, this equals the stuck bit of the 7-bit ``$add`` input
+that the mutant check names.
+
+The column has no reset, so the check compares sequentially with free registers. A pass
+means that for every power-up state of the mutant's netlist there is a power-up state of
+the unmutated RTL that gives the same ``early_sample`` and ``sample`` at every cycle, for
+every input sequence. The opposite direction was not checked.
+
+Without help the checker gave no answer. The mutant's ``n3`` holds another value than the
+unmutated ``n3`` in half of all windows, so no pairing of the registers exists, and both
+runs ended with that no relation between the registers was found. The unmutated ``n3`` can
+be rebuilt from the mutant's own registers, because ``n3_five`` holds exactly 5 times the
+unmutated value. Let u be the mutant's ``n3`` plus 16, sign-extended to 12 bits. The
+unmutated ``n3`` is u where ``n3_five`` equals 5u modulo 4096 and u is at most 255, and the
+mutant's ``n3`` otherwise. A hint file states this function as 103 gates over the bits of
+the mutant's ``n3`` and ``n3_five``, maps bits 4 to 8 of the unmutated ``n3`` onto it and
+pairs every other register bit by name. The checker uses hints only as guidance. It proved
+the relation from the reference to the mutant's word-level design and from there to the
+netlist, and its proof checker accepted the certificate.
+
+The same procedure was run on the unmutated copy and on a copy with a real fault, bit 4 of
+``x0 + x2`` cleared in ``sum2`` (line 29), which reaches the output through ``n2`` and the
+first Horner stage. Each netlist is compared against the reference of the unmutated RTL
+(161 register bits against 157 flip-flops, 14 outputs).
+
+=============  ====================================  ====  ==============  =========
+Netlist        Hints                                 Exit  Verdict         Wall time
+=============  ====================================  ====  ==============  =========
+Mutant 28      synthesis stages                      2     INCONCLUSIVE    364 s
+Mutant 28      synthesis stages, settled outputs     2     INCONCLUSIVE    384 s
+Unmutated      relation and synthesis stages         0     EQUIVALENT      19.1 s
+Mutant 28      relation and synthesis stages         0     EQUIVALENT      341.4 s
+Fault in sum2  relation and synthesis stages         1     NOT-EQUIVALENT  8.5 s
+=============  ====================================  ====  ==============  =========
+
+The first two runs had a wall budget of 900 s and the last three 1,800 s. All ran on two
+cores with two threads. The fault run found a difference at ``early_sample[2]`` with a
+trace of 10 cycles, so the relation cannot hide a change of the outputs.
+
+The commands, the job file, the form of the hint file and the checker's closing lines
+are kept with the tools, in ``tools/logs/mutant_28_equivalence.rst``.
+
+The proof covers the column alone. The sign-off's mutant check was not run again and still
+lists survivor 28, because it relies on its own proof, which ends undecided.
