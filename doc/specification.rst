@@ -485,19 +485,19 @@ The lane was planned at 27,000 cells and synthesizes to 26,886. The top was plan
 6,600 logic cells. The flip-flops are made up as below. Synthesis flattens the top, so its
 logic cells are counted as a whole.
 
-==========================================  =========
-Flip-flops                                  Count
-==========================================  =========
-transmit stages (``u_tx_pipeline``)         1,536
-equalizer outputs (``u_eq_output``)         911
-capture staging and control (``u_capture``) 806
-lane boundary pipelines (``g_converter``)   276
-error sum (``u_error_sum``)                 165
-loop filter and accumulator                 107
-AHB slave, bridge and control registers     186
-alignment, start, trace and resets          109
-total                                       4,096
-==========================================  =========
+==============================================  =========
+Flip-flops                                      Count
+==============================================  =========
+transmit stages (``u_tx_pipeline``)             1,536
+equalizer outputs (``u_eq_output``)             911
+capture staging and control (``u_capture``)     806
+lane boundary pipelines (``g_converter``)       276
+error sum (``u_error_sum``)                     165
+loop filter and accumulator                     107
+AHB slave, bridge and control registers         186
+alignment, start, trace and resets              109
+total                                           4,096
+==============================================  =========
 
 The placed cells per class, with the clock tree, repair and hold buffers, port buffers and
 taps, are counted from the final layouts by ``make cell-classes`` into
