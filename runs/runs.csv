@@ -18,3 +18,6 @@ route-3,cottontail_tr,299729d,clock trees,22.1,0,15.9,,,34177,79508,hold over bo
 route-3,cottontail_tr,299729d,global route,-102.3,-7244.0,-50.6,0,,34177,79508,before the global-route repair
 route-3,cottontail_tr,299729d,global repair,5.7,0,6.9,0,,34415,79708,crosstalk cures off (8 buffers); hold padded only where missed (7 buffers); scan_en and scan_mode trees at x4
 route-3,cottontail_tr,299729d,final,56.8,0,14.8,0,0,34415,79708,filled; extracted parasitics; ECO found nothing to repair
+record-1,cottontail_tr,299729d,sign-off,51.7,0,10.9,0,0,,4028,SIGNOFF PASS (30 checks); figures recorded in runs/signoff.csv
+release-1.0,tr_lane,35f1036,sign-off,18.0,0,12.5,0,0,,4899,release bars; SIGNOFF PASS (28 checks)
+release-1.0,cottontail_tr,35f1036,sign-off,51.7,0,10.9,0,0,,4028,release bars; top run restarted at ten workers in the same checkout and build
