@@ -49,40 +49,49 @@ $(TOP_NETLIST): $(call content,$(RTL) $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/vie
 		-views $(LANE_DIR)/views/tr_lane_SS.lib -out $(@D) 2>&1 | tee $(@D)/synth.log
 
 # Whole sign-off of both levels from a clean checkout, then the project's own checks.
-# Both levels are built first. Their sign-off runs then go side by side, each with its log
-# in build/logs/, straight from the sign-off command rather than from two makes, which
-# would race on the content stamps. Every step runs even when an earlier one fails, and the
-# target fails at the end.
+# Both levels are built first. The lane's whole sign-off then runs, and the top's only after
+# it has passed, since the top's run takes the lane's verdict and power when it starts. Each
+# run gets every worker that the machine gives this make (SIGNOFF_JOBS, by default the
+# processors that nproc counts) and keeps its log in build/logs/. The sign-off command is
+# called straight rather than through a second make, which would race on the content stamps.
+# Every step after the build runs even when an earlier one fails, except the top's sign-off,
+# which fails at once when the lane's has not passed; the target fails at the end.
+SIGNOFF_JOBS ?= $(shell nproc)
+
 .PHONY: signoff signoff-lane signoff-top
 signoff:
 	@mkdir -p $(BUILD)/logs
 	@failed=""; \
 	echo "== build"; \
 	$(MAKE) --no-print-directory $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cottontail_tr.gds || failed=" build"; \
-	echo "== sign-off of tr_lane and cottontail_tr, logs in $(BUILD)/logs/"; \
+	lane=1; \
 	for level in tr_lane cottontail_tr; do \
-		rm -f $(BUILD)/logs/signoff_$$level.status; \
-		($(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_OPTIONS) > $(BUILD)/logs/signoff_$$level.log 2>&1 \
-			&& echo 0 > $(BUILD)/logs/signoff_$$level.status || echo 1 > $(BUILD)/logs/signoff_$$level.status) & \
-	done; \
-	wait; \
-	for level in tr_lane cottontail_tr; do \
-		echo "== sign-off of $$level"; \
-		cat $(BUILD)/logs/signoff_$$level.log; \
-		[ "$$(cat $(BUILD)/logs/signoff_$$level.status)" = 0 ] || failed="$$failed signoff-$$level"; \
+		echo "== sign-off of $$level with $(SIGNOFF_JOBS) workers, from $$(date -u '+%F %T') UTC, log in $(BUILD)/logs/signoff_$$level.log"; \
+		if [ $$level = cottontail_tr ] && [ $$lane != 0 ]; then \
+			echo "FAIL: the top's sign-off is not run, since the lane's sign-off did not pass" \
+				| tee $(BUILD)/logs/signoff_$$level.log; \
+			failed="$$failed signoff-$$level"; \
+			continue; \
+		fi; \
+		status=0; \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) 2>&1 \
+			| tee $(BUILD)/logs/signoff_$$level.log || status=1; \
+		echo "== sign-off of $$level ended $$(date -u '+%F %T') UTC, exit status $$status"; \
+		[ $$status = 0 ] || failed="$$failed signoff-$$level"; \
+		[ $$level != tr_lane ] || lane=$$status; \
 	done; \
 	echo "== checks"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Pass more options to the sign-off runs, such as SIGNOFF_OPTIONS='-j 10 --record'
+# Pass more options to the sign-off runs, such as SIGNOFF_OPTIONS='--release' or '--record'
 SIGNOFF_OPTIONS ?=
 
 signoff-lane: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds
-	$(SIGNOFF) run signoff/tr_lane.toml $(SIGNOFF_OPTIONS)
+	$(SIGNOFF) run signoff/tr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 signoff-top: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cottontail_tr.gds
-	$(SIGNOFF) run signoff/cottontail_tr.toml $(SIGNOFF_OPTIONS)
+	$(SIGNOFF) run signoff/cottontail_tr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # Testbench, and the four-state check of the reset state
 .PHONY: bench bench-lane four-state

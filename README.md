@@ -125,7 +125,7 @@ steps.
 | `make place-top`, `make gds-top` | top placement, and the top through routing to its GDS |
 | `make handoff` | writes the hand-off views of both levels from the finished layouts into `build/handoff/`, with a README there that describes them |
 | `make handoff-timing` | times the top with the lane's models and compares it with the flat timing of the final layouts, which `make check-flat-timing` must have run (`build/handoff/model_vs_flat.txt`) |
-| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of both side by side (logs in `build/logs/`) and then the own checks; the top's sign-off alone took 73 minutes at ten workers in its record run (`SIGNOFF_OPTIONS='--release -j 7'` passes options to the sign-off runs) |
+| `make signoff` | rebuilds both levels to GDS, runs the lane's whole sign-off and then, once it has passed, the top's (the top's run takes the lane's verdict and power when it starts), and then the own checks; each run gets `SIGNOFF_JOBS` workers, by default every processor that `nproc` counts for the make, and logs to `build/logs/` (`SIGNOFF_OPTIONS='--release'` passes options to both runs) |
 | `make checks` | the project's own checks (`checks/README.rst`) |
 | `make cell-classes` | the placed cells of each level by class, and the top's buffers by net group, into `doc/cell_classes.rst` |
 | `make pictures`, `make adc-pins` | the pictures in `doc/images/` and the ADC pin order, from the final DEF of each level (`DOC_TOP_DEF`, `DOC_LANE_DEF`) |
