@@ -15,6 +15,12 @@ pnr = PNR_HOOKS=tools/pnr_hooks.tcl $(PINNED) laypnr -threads $(THREADS) -no_spl
 # Simulation
 SIMULATOR = poppy
 
+# Testbench in the simulator, which compiles and runs each test in one call. The RTL has no
+# time unit of its own, so the testbench's 1 ns is given for all of it.
+BENCH_SEED ?= 1
+BENCH_SIMULATE = $(PINNED) $(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps --seed $(BENCH_SEED)
+BENCH_SIMULATOR = BENCH_SIMULATE="$(BENCH_SIMULATE)" tools/bench.sh
+
 # Equivalence of a netlist with stitched scan chains against the RTL:
 # $(call equivalence,TOP,NETLIST,STAGES,CLOCKS,LIBS,FOLDER)
 define equivalence
