@@ -94,12 +94,16 @@ signoff-top: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cotton
 	$(SIGNOFF) run signoff/cottontail_tr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # Testbench, and the four-state check of the reset state
-.PHONY: bench bench-lane four-state
+.PHONY: bench bench-lane bench-simulator four-state
 bench:
 	tb/run_bench.sh
 
 bench-lane:
 	BENCHES=lane tb/run_bench.sh
+
+# Both testbenches in the simulator of the flow, without the Verilator build
+bench-simulator:
+	$(BENCH_SIMULATOR)
 
 four-state:
 	$(FOUR_STATE)

@@ -120,6 +120,7 @@ steps.
 |---|---|
 | `make bench` | builds the top and lane testbenches and runs their 12 and 3 tests |
 | `make bench-lane` | the lane testbench alone |
+| `make bench-simulator` | the same tests of both testbenches in the flow's simulator, which needs no build (see Tools, section Testbench) |
 | `make four-state` | four-state simulation of the reset state |
 | `make place-lane`, `make route-lane`, `make views-lane` | lane placement, routing and hand-off views |
 | `make place-top`, `make gds-top` | top placement, and the top through routing to its GDS |
