@@ -338,6 +338,31 @@ flat shift hold slack, SS and FF            +36.8 ps, +13.5 ps           ``runs/
 Only shift is constrained. No SDC covers a capture cycle (``scan_mode`` high with ``scan_en``
 low), so its timing has not been checked. The RAMs are outside the chains.
 
+Switching between modes
+-----------------------
+
+Hold ``scan_mode`` steady while the block runs. It stays low through functional use and high
+through a whole test session, in which ``scan_en`` alone moves between shift and capture.
+Change it only while ``scan_clk``, ``core_clk``, ``hclk`` and all eight ``lane_clk[N]`` are
+low, and leave 5 ns, half a ``scan_clk`` period, before the next rising edge of any of them.
+Every clock multiplexer then has both inputs low while it switches, so no clock edge arises
+and the block keeps its state. The testbench switches in this way, with the resets released,
+and checks that samples keep reaching the equalizer and the transmit bus on ``scan_clk``.
+
+The clock multiplexers are plain selectors. If ``scan_mode`` changes while the two inputs of
+one differ, its output makes an edge, or a pulse shorter than a clock phase, that no
+constraint times, because both modes hold ``scan_mode`` constant. The FIFO entries of each
+lane are the most exposed. Each entry is clocked through a clock gate, a cell later than the
+capture row that writes its word and the write pointer that opens its gate, so the same edge
+can change the word before the entry takes it. A zero-delay simulation of such a change can
+also differ from one simulator to the next.
+
+If you cannot stop the functional clocks, treat the state of the block, the RAMs included,
+as lost at the change. On the way into shift this does no harm, because the first load of
+the chains sets every scanned flop. On the way out, assert ``core_rst_n``, ``hresetn`` and all
+eight ``lane_rst_n`` before ``scan_mode`` falls, keep them asserted while the functional
+clocks run, and then release them as described under Resets.
+
 
 Estimates
 =========
