@@ -34,7 +34,7 @@ puts "Capture row: $captured registers in the $capture_rows southmost rows"
 
 # Place once for the scan order, then stitch
 global_placement -density $place_density -random_seed $place_seed
-stitch_scan_chains $scan_chains
+stitch_scan_chains $scan_chains $capture_registers
 
 # Place again for timing
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed

@@ -72,8 +72,33 @@ proc second_stage {block inst} {
     return $stage2
 }
 
+# Order flops down and up an even number of bands about 5 um wide, so that the
+# chain starts and ends at the north edge, where its ports are
+proc snake_order {flops dbu} {
+    set flops [lsort -real -index 1 $flops]
+    set west [lindex $flops 0 1]
+    set width [expr {max([lindex $flops end 1] - $west, 1)}]
+    set band_count [expr {2 * max(1, round($width / (10.0 * $dbu)))}]
+    set bands {}
+    foreach flop $flops {
+        set band [expr {min($band_count - 1, int(($band_count * ([lindex $flop 1] - $west)) / $width))}]
+        dict lappend bands $band $flop
+    }
+    set order {}
+    foreach band [lsort -integer [dict keys $bands]] {
+        set column [lsort -real -index 2 [dict get $bands $band]]
+        if {$band % 2 == 0} {
+            set column [lreverse $column]
+        }
+        foreach flop $column {
+            lappend order [lindex $flop 0]
+        }
+    }
+    return $order
+}
+
 # Stitch each clock domain's scan flops into chains by location
-proc stitch_scan_chains {chains} {
+proc stitch_scan_chains {chains {capture_pattern ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -105,7 +130,11 @@ proc stitch_scan_chains {chains} {
             error "[$inst getName] is clocked by [llength $domains] functional clocks"
         }
         lassign [$inst getLocation] x y
-        dict lappend members [lindex $domains 0] [list $inst $x $y]
+        set branch [[[$inst findITerm CLK] getNet] getName]
+        if {$capture_pattern ne "" && [string match $capture_pattern [string map {\\ {}} [$inst getName]]]} {
+            set branch capture
+        }
+        dict lappend members [lindex $domains 0] [list $inst $x $y $branch]
     }
 
     dict for {clock ports} $chains {
@@ -120,24 +149,20 @@ proc stitch_scan_chains {chains} {
             set strip [lrange $flops $first $last]
             set port [lindex $ports $chain]
 
-            # Snake down and up an even number of bands about 5 um wide, so that
-            # the chain starts and ends at the north edge, where its ports are
-            set west [lindex $strip 0 1]
-            set width [expr {max([lindex $strip end 1] - $west, 1)}]
-            set band_count [expr {2 * max(1, round($width / (10.0 * $dbu)))}]
-            set bands {}
+            # Stitch each clock branch whole, a clock gate's flops or the capture row, and
+            # the branches from west to east. A chain that hops between gated branches at
+            # every flop took about a thousand hold buffers, since the branches' skew is
+            # not shared.
+            set branches {}
             foreach flop $strip {
-                set band [expr {min($band_count - 1, int(($band_count * ([lindex $flop 1] - $west)) / $width))}]
-                dict lappend bands $band $flop
+                dict lappend branches [lindex $flop 3] $flop
             }
+            set branch_order [lsort -real -index 1 [lmap {branch group} $branches {
+                list $branch [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / double([llength $group])}]
+            }]]
             set order {}
-            foreach band [lsort -integer [dict keys $bands]] {
-                set column [lsort -real -index 2 [dict get $bands $band]]
-                if {$band % 2 == 0} {
-                    set column [lreverse $column]
-                }
-                foreach flop $column {
-                    set inst [lindex $flop 0]
+            foreach entry $branch_order {
+                foreach inst [snake_order [dict get $branches [lindex $entry 0]] $dbu] {
                     lappend order $inst
                     if {[dict exists $followers $inst]} {
                         lappend order [dict get $followers $inst]
