@@ -9,15 +9,14 @@ file mkdir $reports
 load_extracted $reports/before.spef
 report_stage eco_before
 
-# Repair only what the extracted wires miss, with a small hold margin
-# A repair round on a routed top that meets timing still pads thousands of ends for hold
-# and gives away setup slack, so a clean route is kept as it is. With the margin of the
-# earlier stages, one end 0.04 ps short of it drew 2,700 hold buffers and cost 38 ps of setup.
+# Repair only what the extracted wires miss. A round that also padded the ends that meet the
+# margin drew 5,187 hold buffers for 7 missed ends, so the hooks keep it to the missed ends,
+# and a route that meets both is kept as it is.
 set setup [worst_slack max SS]
 set hold [tcl::mathfunc::min {*}[lmap scene {SS FF shift_SS shift_FF} { worst_slack min $scene }]]
 if {$setup < 0 || $hold < 0} {
     global_route -start_incremental
-    repair_and_legalize -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_and_legalize -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent {*}[route_hold_options]
     global_route -end_incremental
     check_placement -verbose
 

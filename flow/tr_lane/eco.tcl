@@ -15,7 +15,7 @@ report_stage eco_before
 
 # Repair slew, load, setup and hold on them, keeping the cells that stand
 global_route -start_incremental
-repair_and_legalize -hold_margin $hold_margin
+repair_and_legalize -hold_margin $hold_margin {*}[route_hold_options]
 global_route -end_incremental
 check_placement -verbose
 

@@ -20,7 +20,7 @@ report_stage global_route [list "global route overflow: $overflow"]
 
 # Repair on the global routes and bring the routes up to date
 global_route -start_incremental
-repair_and_legalize -hold_margin $hold_margin
+repair_and_legalize -hold_margin $hold_margin {*}[route_hold_options]
 set overflow [route_overflow -end_incremental]
 if {$overflow > 0} {
     error "global route overflows by $overflow tracks after the repairs"

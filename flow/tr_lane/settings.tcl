@@ -94,6 +94,10 @@ set top_routing_layer M6
 set route_adjustment 0.25
 set route_iterations 64
 
+proc route_hold_options {} {
+    return {}
+}
+
 # Finish
 set fill_cells [fill_cell_names {R L SL}]
 
