@@ -37,11 +37,21 @@ proc count_drc {file} {
     return $count
 }
 
+# Repair hold with the RVT delay cells as well. The platform bars every cell of less than
+# unit drive, and these among them, so that hold took two or three buffers where one delay
+# cell serves.
+proc repair_hold {args} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    unset_dont_use $delay_cells
+    repair_timing -hold {*}$args
+    set_dont_use $delay_cells
+}
+
 # Repair slew, load, setup and hold, then legalize and join the new cells' supplies
 proc repair_and_legalize {args} {
     repair_design
     repair_timing -setup
-    repair_timing -hold {*}$args
+    repair_hold {*}$args
     detailed_placement
     global_connect
 }

@@ -449,7 +449,7 @@ foreach inst [concat $scan_mux_buffers $hclk_delays] {
 
 # Repair setup at the slow corner and hold at both corners in both modes, then legalize
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_connect
 check_placement -verbose

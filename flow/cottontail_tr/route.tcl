@@ -61,7 +61,7 @@ estimate_parasitics -global_routing
 if {[worst_slack max SS] < 0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin
-    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent {*}[route_hold_options]
+    repair_hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent {*}[route_hold_options]
     detailed_placement
     global_connect
     global_route -end_incremental

@@ -107,7 +107,7 @@ report_stage cts_built
 
 # Repair setup at the slow corner and hold at both, then legalize
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose
