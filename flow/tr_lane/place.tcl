@@ -36,8 +36,9 @@ puts "Capture row: $captured registers in the $capture_rows southmost rows"
 global_placement -density $place_density -random_seed $place_seed
 stitch_scan_chains $scan_chains $capture_registers
 
-# Place again for timing
-global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+# Place again for timing, keeping none of the placer's own repairs. It kept 1,406 buffers
+# sized for the placement's wire estimates, where the repair after the tree needs few.
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed -keep_resize_below_overflow 0
 
 # Buffer the ports. buffer_ports leaves out the clocks and the scan inputs, which the
 # functional constraints hold constant, so these get their buffers one by one and are
