@@ -18,6 +18,11 @@ proc set_layout_settings {} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_settings
+}
+
+# Let the place-and-route tool's hooks tune the wire estimates
+proc estimate_settings {} {
 }
 
 # Extract the routed wires, keep them as SPEF and time with them

@@ -9,10 +9,7 @@ read_db $build_dir/pdn/$design.odb
 read_libraries SS
 sta::with_output_to_variable sdc_messages { read_sdc $::env(SDC) }
 puts -nonewline $sdc_messages
-set_dont_use $dont_use_cells
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_layout_settings
 
 # Fence the capture row along the south pins. The placer closes a region to all other
 # cells, so the FIFO, columns and detector are led by the pin order alone.
