@@ -12,9 +12,18 @@ proc repair_settings {} {
     set_signoff_parts -noise_cures 0
 }
 
-# Pad only the ends that miss the hold margin on the global routes. By default the repair also
-# keeps slack in hand at ends that meet it, which took about 5,500 hold buffers for one end
-# that missed. What detailed routing takes back is repaired on the routed database.
+# Pad only the ends that miss the hold margin, on the global routes and on the routed database,
+# at both levels. By default the repair also keeps slack in hand at ends that meet it, which
+# took about 5,500 hold buffers for one end that missed on the top's global routes, and 402 in
+# a lane for one end 1.4 ps short.
 proc route_hold_options {} {
     return {-hold_missed_only}
+}
+
+# Estimate wires from the extraction rules, so that the tree and the repairs see the delays
+# that the routed layout will have. With the platform's wire values alone the top's tree
+# spread its registers' clock over 70 ps at SS where extraction gave 51, and the repairs
+# bought back the difference with buffers.
+proc estimate_settings {} {
+    set_extraction_rules_file $::platform/rcx_patterns.rules
 }
