@@ -14,7 +14,7 @@ report_stage eco_before
 # and a route that meets both is kept as it is.
 set setup [worst_slack max SS]
 set hold [tcl::mathfunc::min {*}[lmap scene {SS FF shift_SS shift_FF} { worst_slack min $scene }]]
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < $eco_hold_margin} {
     global_route -start_incremental
     repair_and_legalize -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent {*}[route_hold_options]
     global_route -end_incremental

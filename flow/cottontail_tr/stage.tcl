@@ -13,12 +13,18 @@ set route_adjustment 0.25
 set route_iterations 64
 set route_slack_allowance 20
 set route_setup_margin 10
-set hold_margin 10
+
+# Repair hold after the tree only where it misses. The tree's estimated wires spread the
+# registers' clock over 70 ps at SS, where the extracted routes gave 51, so a margin there
+# padded ends that the routed top meets anyway.
+set hold_margin 0
 
 # Aim the hold repair on the global routes at less, since the ECO stage repairs what detailed
-# routing takes back on the extracted wires
+# routing takes back on the extracted wires. Sign-off, which times the lanes flat, read the
+# routed top's hold 4 ps below the flow's lane models (10.9 against 14.8 ps), so the repair on
+# the routed top aims at 6 ps.
 set route_hold_margin 5
-set eco_hold_margin 2
+set eco_hold_margin 6
 
 # Let hold repair add buffers up to 60% of the cells, above the default 20%
 # Shift times every path between the lanes and the top's registers on scan_clk, and hold
