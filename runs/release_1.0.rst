@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``35f1036``, tagged ``v1.0``. Its release run took a clean clone of
-that commit, with ``build/`` a link to an empty folder, and ran::
+Release 1.0 is commit ``35f1036``. Its release run took a clean clone of that commit, with
+``build/`` a link to an empty folder, and ran::
 
     make -k signoff handoff handoff-timing four-state THREADS=8 CORES=4-11 \
         SIGNOFF_OPTIONS='--release -j 5'
@@ -24,6 +24,16 @@ checkout and build, each from its make target::
 
     make -k checks CHECK_RUN='the release run of commit 35f1036'
     make -k handoff handoff-timing four-state
+
+``make signoff`` of this commit does not give ``SIGNOFF PASS`` at the top by itself. It
+starts the two sign-off runs side by side, and the top's run takes the lane's verdict and its
+power for the eight copies when it starts, before the lane's run has passed. A later run of
+``make signoff`` from a clean clone of commit ``5d4600a``, which holds the same design and
+scripts, gave ``SIGNOFF PASS`` for the lane and failed the top on ``levels`` (no run of the
+lane had judged its GDS) and ``record`` (power 76.0 mW against the recorded 208.7 mW). Its
+log is not kept here. The top above passed only because its run was started again after
+the lane's had passed. Release 1.0.1 (commit ``cfb75e9``, ``runs/release_1.0.1.rst``) is the
+first whose ``make signoff`` runs the lane first and signs off both levels in one run.
 
 The release run rebuilt both levels byte for byte as the record run had built them (the
 same SHA-256 of each final DEF), so its figures equal the recorded ones.

@@ -21,3 +21,13 @@ route-3,cottontail_tr,299729d,final,56.8,0,14.8,0,0,34415,79708,filled; extracte
 record-1,cottontail_tr,299729d,sign-off,51.7,0,10.9,0,0,,4028,SIGNOFF PASS (30 checks); figures recorded in runs/signoff.csv
 release-1.0,tr_lane,35f1036,sign-off,18.0,0,12.5,0,0,,4899,release bars; SIGNOFF PASS (28 checks)
 release-1.0,cottontail_tr,35f1036,sign-off,51.7,0,10.9,0,0,,4028,release bars; top run restarted at ten workers in the same checkout and build
+release-1.0.1,tr_lane,cfb75e9,sign-off,18.0,0,12.5,0,0,,4899,release bars; SIGNOFF PASS (28 checks); one uninterrupted make signoff; lane run first
+release-1.0.1,cottontail_tr,cfb75e9,sign-off,51.7,0,10.9,0,0,,4028,release bars; SIGNOFF PASS (31 checks); started after the lane's run passed
+buffers-A,tr_lane,trial,final,18.5,0,10.1,0,0,,,flow report; chains by clock branch; missed hold ends only after global route; 673 hold 1233 repair
+buffers-B,tr_lane,trial,final,18.6,0,10.3,0,0,29127,,flow report; A and RVT delay cells for hold; sign-off slack +27.6/+9.8 ps; 426 hold
+buffers-C,tr_lane,trial,final,27.9,0,10.1,0,0,28818,,flow report; B and no timed-placement repairs kept; 457 hold 654 repair
+buffers-D,tr_lane,d5a7577,final,7.4,0,10.4,0,0,28142,,flow report; C and estimates from the extraction rules; sign-off slack +13.4/+9.3 ps; 415 hold 0 rebuffer
+buffers-T1b,cottontail_tr,trial,final,46.8,0,3.6,0,0,34062,,flow report; lanes C; delay cells; chains by branch; missed ends only on the routed top; 3266 hold
+buffers-T2,cottontail_tr,trial,final,33.9,0,2.9,0,0,33074,,flow report; T1b and hold margin 0 after the tree; 2279 hold
+buffers-T3,cottontail_tr,6f7e1c7,final,24.1,0,6.2,0,0,28291,,flow report; lanes D; estimates from the extraction rules; routed repair to 6 ps; 993 hold; whole design 253427
+buffers-T4,cottontail_tr,trial,final,-160.4,-509.0,6.3,0,0,24296,,flow report; T3 and estimates from the rules in placement too; setup lost in detailed routing; dropped

@@ -15,20 +15,26 @@ eight lanes on the south edge, the capture and trace RAMs in a row above them, t
 at the centre, the transmit corridor and the output strip to the north. The lane is drawn
 in `doc/images/tr_lane.png`.
 
-**Release 1.0 is commit 35f1036 (tag `v1.0`), and both levels are signed off.** Its release
-run, in a clean checkout of that commit, built both levels to GDS with `make signoff` and ran
-the whole sign-off of each level with the release bars (`--release`, under which nothing may
-be open and the main figures must lie within 2% of `runs/signoff.csv`): `SIGNOFF PASS` for `tr_lane` and for
-`cottontail_tr`. The top's sign-off inside `make signoff` was too slow beside other runs, so
-the same command was started again in the same checkout and build with more workers. The
-project's own checks, the hand-off views (`make handoff`), the comparison of the top timed
-with the lane's models against flat timing and the four-state reset test then passed from
-their make targets on the same layouts (`runs/release_1.0.rst`).
+**Release 1.0.1 is commit cfb75e9, and both levels are signed off.** One uninterrupted
+`make signoff` with the release bars (`SIGNOFF_OPTIONS=--release`, under which nothing may be
+open and the main figures must lie within 2% of `runs/signoff.csv`), in a clean checkout of
+that commit with `build/` a link to an empty folder, built both levels to GDS, gave
+`SIGNOFF PASS` for `tr_lane` and then for `cottontail_tr`, and passed the project's own
+checks, in 1 h 41 min (`runs/release_1.0.1.rst`). Release 1.0.1 has the design and layouts
+of release 1.0 (commit 35f1036) and changes only the order of the sign-off runs in
+`make signoff`. Release 1.0's own `make signoff` ran the two side by side, so that the top's
+run judged the lane before the lane's run had passed; its top passed only in a run started
+again by hand after the lane's (`runs/release_1.0.rst`).
+
+Commits after cfb75e9 change the flow for release 1.1, which places fewer repair and hold
+buffers (`runs/lane_buffers_1.rst`, `runs/top_buffers_1.rst`). Its layouts have not yet been
+signed off, so every figure below is still that of release 1.0.1.
 
 ## Targets and results
 
 Unless the Run column says otherwise, a figure comes from the release run of commit
-35f1036 (`runs/release_1.0.rst`, with excerpts of each level's sign-off in `runs/`).
+cfb75e9 (`runs/release_1.0.1.rst`, with the sign-off lines in `runs/release_1.0.1_signoff.txt`),
+which rebuilt the layouts of release 1.0 byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,7 +57,7 @@ Unless the Run column says otherwise, a figure comes from the release run of com
 | Top logic cells without buffers | at most 30,000 | 10,726 (34,424 placed without fill and taps) | top sign-off, `doc/cell_classes.rst` |
 | Placed cells, whole design | about 231,000 | 279,712 without fill and taps | `make cell-classes` on the same layouts |
 | Coverage, lines and branches | 90% | 100% and 99.4% | top sign-off |
-| Mutants caught, all and control | 85% and 70% | top 29 of 30 and 19 of 20, lane 30 of 30 and 20 of 20 (19 of 20 by the lane's own bench) | sign-off of each level |
+| Mutants caught, all and control | 85% and 70% | top 29 of 30 and 19 of 20, lane 30 of 30 and 19 of 20 | sign-off of each level |
 | Scan shift through every chain | every chain | 4 lane and 40 top chains | own check |
 | DRC with a second draw of windows | no judged marker | pass at both levels | `--only drc --seed 2` on the same layouts |
 
@@ -61,14 +67,32 @@ specification re-derives the split of the `core_clk` insertion from the lane's m
 
 ## Status
 
-Closed, from commit 35f1036: the specification, reference model, full RTL of both
+Closed, from commit cfb75e9: the specification, reference model, full RTL of both
 levels (RTL freeze since commit 3f98412), the top testbench (12 runs) and the lane
 testbench (3 runs), constraints by mode, the sign-off configuration, both levels through
 synthesis, floorplan, scan, placement, clock trees, routing and GDS, their whole sign-off
 with the release bars, the project's own checks, the hand-off views (`make handoff`) and
 the integration notes (`doc/integration.rst`). `signoff/pending` is empty.
 
-Work of this release, each with its record in `runs/`:
+Work of release 1.0.1: `make signoff` runs the lane's whole sign-off first and the top's
+only once the lane's has passed, each with every processor of the make
+(`runs/release_1.0.1.rst`).
+
+In progress for release 1.1, on commits after cfb75e9 and not yet signed off:
+
+- Each scan chain is stitched one clock branch at a time, hold repair may use the RVT delay
+  cells, the lane keeps none of its timed placement's repairs, both levels estimate wires
+  from the extraction rules after the floorplan, every repair on global routes or routed
+  databases pads missed hold ends only, and the top's hold margin moved from the tree to
+  the routed database. In trial runs the whole design placed 253,427 cells (fill, decap
+  and taps aside) against 279,712 (`runs/lane_buffers_1.rst`, `runs/top_buffers_1.rst`).
+- The 16 synthesis warnings on a change of `scan_mode` racing the FIFO entries are
+  explained, with the condition under which `scan_mode` may change, in the integration
+  guide (Scan, Switching between modes) and in `tools/logs/`.
+- Both testbenches also run in the flow's simulator (`make bench-simulator`, all 15 tests
+  pass), while `make bench`, the continuous integration and sign-off keep Verilator.
+
+Work of release 1.0, each with its record in `runs/`:
 
 - The lane's one open item, `lane_rst_n` in the ADC window, closed with the specification's
   corrected limits (`runs/lane_sdc_1.rst`).
@@ -95,6 +119,19 @@ Open and known weaknesses:
   undecided. Mutant 102 (`read_access` also on writes) shows only with `core_clk` slower
   than 2.67 ns, outside the specification, which now states that limit on the clock ratio.
   No bench that keeps to the specification can catch either.
+- One control mutant of the lane survives its sign-off, which passes with 30 of 30 and 19 of
+  20. Mutant 106 (`rtl/tr_lane.v`, line 133) takes `core_reset` away from the reset of
+  `parity_c4`, which then takes the reset value of `parity_c3` one cycle into a core reset.
+  It can only show after a core reset of exactly one `core_clk` cycle that begins while
+  `parity_c3` is 1 (after an odd count of slips since the last core reset), when `parity_c5`, and with
+  it the detector's `early_parity`, keeps the stale value for one cycle. The top's reset
+  synchronizer and pipeline hold every core reset of a lane for at least two cycles, so the
+  top testbench, on which the mutant check runs, cannot reach it. The lane testbench applies
+  such one-cycle resets at the lane's own ports, but it runs as an extra bench, which the
+  release bars leave out of the mutant check. A test that catches it must drive the lane's
+  `core_rst_n` for one cycle after an odd number of slips and compare `err_partial` and the
+  boundary outputs in the cycles that follow, in a bench that the mutant check counts. The
+  testbench is locked in this release, so no such test was added.
 - The whole design places 279,712 cells without fill and taps against the requirements'
   estimate of about 231,000: each lane places 30,661 (26,800 of logic and registers), and
   the top 34,424. The transmit bus keeps 11,822 repair buffers of the top's, about five on
@@ -126,7 +163,7 @@ steps.
 | `make place-top`, `make gds-top` | top placement, and the top through routing to its GDS |
 | `make handoff` | writes the hand-off views of both levels from the finished layouts into `build/handoff/`, with a README there that describes them |
 | `make handoff-timing` | times the top with the lane's models and compares it with the flat timing of the final layouts, which `make check-flat-timing` must have run (`build/handoff/model_vs_flat.txt`) |
-| `make signoff` | rebuilds both levels to GDS, runs the lane's whole sign-off and then, once it has passed, the top's (the top's run takes the lane's verdict and power when it starts), and then the own checks; each run gets `SIGNOFF_JOBS` workers, by default every processor that `nproc` counts for the make, and logs to `build/logs/` (`SIGNOFF_OPTIONS='--release'` passes options to both runs) |
+| `make signoff` | rebuilds both levels to GDS, runs the lane's whole sign-off and then, once it has passed, the top's (the top's run takes the lane's verdict and power when it starts), and then the own checks; each run gets `SIGNOFF_JOBS` workers, by default every processor that `nproc` counts for the make (15 on the build machine; the release 1.0.1 run was held to 10 by `taskset`, so its runs had 10), and logs to `build/logs/`; the whole make took 1 h 41 min at 10 (`SIGNOFF_OPTIONS='--release'` passes options to both runs) |
 | `make checks` | the project's own checks (`checks/README.rst`) |
 | `make cell-classes` | the placed cells of each level by class, and the top's buffers by net group, into `doc/cell_classes.rst` |
 | `make pictures`, `make adc-pins` | the pictures in `doc/images/` and the ADC pin order, from the final DEF of each level (`DOC_TOP_DEF`, `DOC_LANE_DEF`) |
