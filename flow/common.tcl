@@ -47,9 +47,21 @@ proc count_drc {file} {
 # cell serves.
 proc repair_hold {args} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    set nets [hold_repair_nets]
     unset_dont_use $delay_cells
+    if {[llength $nets]} {
+        unset_dont_touch $nets
+    }
     repair_timing -hold {*}$args
+    if {[llength $nets]} {
+        set_dont_touch $nets
+    }
     set_dont_use $delay_cells
+}
+
+# Give the nets that the other repairs leave alone and hold repair may pad
+proc hold_repair_nets {} {
+    return {}
 }
 
 # Repair slew, load, setup and hold, then legalize and join the new cells' supplies

@@ -201,6 +201,189 @@ for {set lane 0} {$lane < 8} {incr lane} {
 source $::env(FLOW_DIR)/tr_lane/scan.tcl
 global_placement -density 0.6 -skip_io
 stitch_scan_chains {core_clk {32 33 34 35 36 37 38} hclk {39}}
+
+# Plan the transmit bus with a repeater every 150 um or less and one beside each pin
+# Left to the repairs, each stage of some 300 um got about five buffers, most of them from the
+# timed placement. Two repeaters a stage keep the slew under 170 ps on the estimated wires and
+# the delay well inside each stage's budget.
+set repeater_cell BUFx4f_ASAP7_75t_L
+set repeater_pitch 150.0
+set pin_offset 5.0
+
+# Repeat the input stage every 100 um, which gives it a repeater more than the others
+# Its input delay counts from the early clock of a register near the mean arrival, while its
+# own register takes the late clock, about 80 ps after that at SS. With two strong repeaters
+# its fastest bits kept 3.9 ps of hold in the flow and sign-off read -5.3 ps at tx_in[713].
+set input_repeater_pitch 100.0
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+
+proc location_of {inst} {
+    lassign [$inst getLocation] x y
+    list [microns $x] [microns $y]
+}
+
+proc pin_location {port} {
+    global core_box
+    lassign [$port getFirstPinLocation] - x y
+    lassign $core_box x0 y0 x1 y1
+    list [expr {min(max([microns $x], $x0), $x1)}] [expr {min(max([microns $y], $y0), $y1)}]
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# Give the cell that drives a net, looking through the repeaters
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match transmit_repeater* [$inst getName]]} {
+            return [driver_of [[$inst findITerm A] getNet]]
+        }
+        return $inst
+    }
+    error "net [$net getName] has no driving cell"
+}
+
+# Move each stage's inverter beside its register, and give the three stages of a bit as the net
+# that each starts on, where it starts and ends, and which end has a repeater beside its pin
+proc transmit_stages {bit} {
+    global block stage_1 stage_2
+    set first [lindex $stage_1 $bit]
+    set second [lindex $stage_2 $bit]
+    set input [$block findBTerm "tx_in\[$bit\]"]
+    set output [$block findBTerm "tx_out\[$bit\]"]
+    set middle_inverter [driver_of [[$second findITerm D] getNet]]
+    set output_inverter [driver_of [$output getNet]]
+    $middle_inverter setLocation {*}[$first getLocation]
+    $output_inverter setLocation {*}[$second getLocation]
+    list \
+        [list [$input getNet] [pin_location $input] [location_of $first] driver] \
+        [list [[$middle_inverter findITerm Y] getNet] [location_of $first] [location_of $second] none] \
+        [list [[$output_inverter findITerm Y] getNet] [location_of $second] [pin_location $output] load]
+}
+
+proc repeater_count {length beside} {
+    global repeater_pitch input_repeater_pitch pin_offset
+    if {$beside eq "none"} {
+        return [expr {max(0, int(ceil($length / $repeater_pitch)) - 1)}]
+    }
+    set pitch [expr {$beside eq "driver" ? $input_repeater_pitch : $repeater_pitch}]
+    expr {max(0, int(ceil(($length - $pin_offset) / $pitch)) - 1) + 1}
+}
+
+# Give the shares of the way at which a stage's repeaters stand, evenly spaced but for the one
+# beside a pin
+proc repeater_shares {count length beside} {
+    global pin_offset
+    set start 0.0
+    set end $length
+    set shares {}
+    if {$beside eq "driver"} {
+        lappend shares [expr {$pin_offset / $length}]
+        set start $pin_offset
+        incr count -1
+    } elseif {$beside eq "load"} {
+        set end [expr {$length - $pin_offset}]
+        incr count -1
+    }
+    for {set index 1} {$index <= $count} {incr index} {
+        lappend shares [expr {($start + $index * ($end - $start) / ($count + 1)) / $length}]
+    }
+    if {$beside eq "load"} {
+        lappend shares [expr {$end / $length}]
+    }
+    return $shares
+}
+
+# Give the point at a share of the way from one point to another along the corridor
+# An input first rises beside its pin and an output runs along the corridor before it falls
+# to its pin, which keeps the bus out of the SRAM row, where the clock trunks cross it.
+proc point_at {from to share beside} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set way [expr {$share * [distance $from $to]}]
+    set rise [expr {abs($y1 - $y0)}]
+    set run [expr {abs($x1 - $x0)}]
+    set up [expr {$y1 >= $y0 ? 1 : -1}]
+    set east [expr {$x1 >= $x0 ? 1 : -1}]
+    if {$beside eq "driver"} {
+        if {$way <= $rise} {
+            return [list $x0 [expr {$y0 + $up * $way}]]
+        }
+        return [list [expr {$x0 + $east * ($way - $rise)}] $y1]
+    }
+    if {$way <= $run} {
+        return [list [expr {$x0 + $east * $way}] $y0]
+    }
+    list $x1 [expr {$y0 + $up * ($way - $run)}]
+}
+
+# Follow the repeaters from a net towards its loads
+proc repeaters_on {net} {
+    set repeaters {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match transmit_repeater* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $repeaters
+        }
+        lappend repeaters $next
+        set net [[$next findITerm Y] getNet]
+    }
+}
+
+# Put a stage's repeaters in a chain at the end of its net, each driving the loads of the last
+proc insert_repeaters {net from to beside} {
+    global repeater_cell
+    set length [distance $from $to]
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    set ports [get_ports -of_objects [get_nets [$net getName]]]
+    set inserted {}
+    foreach share [repeater_shares [repeater_count $length $beside] $length $beside] {
+        if {[llength $ports]} {
+            set target [list -net [get_nets -of_objects $ports]]
+        } else {
+            set target [list -load_pins $loads]
+        }
+        lappend inserted [insert_buffer -buffer_cell $repeater_cell {*}$target -location [point_at $from $to $share $beside] \
+            -buffer_name transmit_repeater -net_name transmit_net]
+    }
+    return $inserted
+}
+
+# Move a stage's repeaters to their shares of the way
+proc place_repeaters {net from to beside} {
+    global dbu
+    set repeaters [repeaters_on $net]
+    set length [distance $from $to]
+    foreach inst $repeaters share [repeater_shares [llength $repeaters] $length $beside] {
+        lassign [point_at $from $to $share $beside] x y
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Insert the repeaters where the untimed placement put the registers
+set repeaters {}
+for {set bit 0} {$bit < 768} {incr bit} {
+    foreach stage [transmit_stages $bit] {
+        lassign $stage net from to beside
+        lappend repeaters {*}[insert_repeaters $net $from $to $beside]
+    }
+}
+
+# Keep the bus's nets from the repairs, whose rules for slew and wire length would buffer them
+# every 60 um or so again. Hold repair lifts the mark in the later stages.
+set_dont_touch [get_nets -of_objects [concat [get_pins -of_objects $repeaters] \
+    [get_pins {u_tx_pipeline.*/D u_tx_pipeline.*/QN}] [get_ports {tx_in[*] tx_out[*]}]]]
+puts "Transmit bus: [llength $repeaters] repeaters of $repeater_cell"
+
 global_placement -timing_driven -density 0.6
 
 # Release the guides, since buffers that repair adds join the group of their driver and
@@ -222,6 +405,13 @@ foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
     if {$region ne "NULL"} {
         odb::dbRegion_destroy $region
+    }
+}
+
+# Space the repeaters again from where the timed placement put the registers
+for {set bit 0} {$bit < 768} {incr bit} {
+    foreach stage [transmit_stages $bit] {
+        place_repeaters {*}$stage
     }
 }
 

@@ -98,6 +98,19 @@ proc read_modes {} {
     set_mode func
 }
 
+# Give the nets of the transmit bus: its ports, its registers' data pins and its repeaters
+proc transmit_nets {} {
+    get_nets -of_objects [concat [get_pins -of_objects [get_cells transmit_repeater*]] \
+        [get_pins {u_tx_pipeline.*/D u_tx_pipeline.*/QN}] [get_ports {tx_in[*] tx_out[*]}]]
+}
+
+# Open the transmit bus to hold repair alone
+# The placement keeps the bus's nets from the repairs, which would buffer every stage again for
+# slew and length, but its fast input stage may need hold padding.
+proc hold_repair_nets {} {
+    transmit_nets
+}
+
 # Open a saved stage at both corners, in both modes once the trees stand
 proc open_corners {stage built} {
     global build_dir design
