@@ -55,10 +55,11 @@ proc driver_of {net} {
     return ""
 }
 
-# Find the mux input that scan_clk reaches through buffers alone
-proc scan_input_of {mux} {
+# Find the mux inputs that scan_clk reaches through buffers alone
+proc scan_inputs_of {mux} {
     global block
     set port_net [[$block findBTerm scan_clk] getNet]
+    set found {}
     foreach iterm [$mux getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
@@ -68,10 +69,17 @@ proc scan_input_of {mux} {
             set net [[$driver findITerm A] getNet]
         }
         if {$net eq $port_net} {
-            return [$iterm getNet]
+            lappend found $iterm
         }
     }
-    error "scan_clk reaches [$mux getName] through more than buffers"
+    if {![llength $found]} {
+        error "scan_clk reaches [$mux getName] through more than buffers"
+    }
+    return $found
+}
+
+proc scan_input_of {mux} {
+    [lindex [scan_inputs_of $mux] 0] getNet
 }
 
 # Drive the scan inputs of each clock mux from a clock buffer beside it
@@ -80,20 +88,63 @@ proc scan_input_of {mux} {
 # copies of the core_clk branches to the lanes could not follow.
 set dbu [$block getDbUnitsPerMicron]
 set scan_mux_buffers {}
+set scan_repeaters {}
+set scan_repeater_pitch 100.0
 foreach port {core_clk hclk} {
     set mux [dict get $clock_muxes $port]
-    set net [scan_input_of $mux]
+
+    # Join the mux's scan inputs on the net whose driver lies nearest to it
+    # The placement's repair can hang them on buffers of scan_clk some 140 um apart, and the
+    # two arcs then shifted the core_clk tree apart by enough for 8,000 hold buffers.
+    lassign [$mux getLocation] x y
+    set net ""
+    set nearest 1e30
+    foreach iterm [scan_inputs_of $mux] {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] x0 y0
+        if {abs($x - $x0) + abs($y - $y0) < $nearest} {
+            set net [$iterm getNet]
+            set nearest [expr {abs($x - $x0) + abs($y - $y0)}]
+        }
+    }
+    if {$net eq ""} {
+        set net [scan_input_of $mux]
+    }
+    foreach iterm [scan_inputs_of $mux] {
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
     set pins {}
     foreach iterm [$net getITerms] {
         if {[$iterm getInst] eq $mux} {
             lappend pins [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"]
         }
     }
-    lassign [$mux getLocation] x y
     set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name scan_mux_buffer_$port -net_name scan_mux_$port]
     lappend scan_mux_buffers [$block findInst [get_full_name $buffer]]
     puts "Scan clock: [llength $pins] scan inputs of the $port mux driven by [get_full_name $buffer]"
+
+    # Repeat the wire to the buffer every 100 um
+    # The mux moved from where placement buffered scan_clk for it. Left alone, the last 390 um
+    # to the hclk mux took 600 ps in shift at SS, and the hclk registers then shifted 210 to
+    # 340 ps after the core_clk registers, which cost up to 9,600 hold buffers.
+    set source [driver_of $net]
+    if {$source eq ""} continue
+    lassign [$source getLocation] x0 y0
+    set length [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    set count [expr {max(0, int(ceil($length / $scan_repeater_pitch)) - 1)}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {double($index) / ($count + 1)}]
+        set location [list [expr {($x0 + $share * ($x - $x0)) / double($dbu)}] [expr {($y0 + $share * ($y - $y0)) / double($dbu)}]]
+        set repeater [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [get_full_name $buffer]/A] -location $location \
+            -buffer_name scan_mux_buffer_${port}_repeater -net_name scan_mux_${port}_repeater]
+        lappend scan_repeaters [$block findInst [get_full_name $repeater]]
+    }
+    puts [format "Scan clock: %d repeaters on the %.0f um to the %s mux" $count $length $port]
 }
 detailed_placement
 
@@ -419,31 +470,73 @@ estimate_parasitics -placement
 # The SRAMs ask 50 ps of hold at every corner, which cost about 800 data pins some 30 ps of
 # hold buffers each at FF. Each SRAM's clock buffer moves up its branch until the clock pin
 # leads by that much at FF. The writes into the SRAMs have over 180 ps of setup to give.
+# Where no cell of the branch lies within 60 um of the SRAM's buffer, a tap buffer beside
+# the branch's nearest cell drives the long wire instead. Four SRAMs joined straight to one
+# branch 23 to 170 um away once clocked the transmit bus's second stage 30 ps late, past the
+# port registers' limit.
 set sram_clock_lead 50.0
+set sram_clock_reach 60.0
+
+# Give the cell of a net nearest to an instance and its distance in microns
+proc nearest_on_net {inst net} {
+    global dbu
+    lassign [$inst getLocation] x0 y0
+    set nearest ""
+    set best 1e30
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+        if {$distance < $best} {
+            set nearest [$iterm getInst]
+            set best $distance
+        }
+    }
+    list $nearest $best
+}
+
+set taps 0
 foreach {name buffer} $sram_buffers {
     set pin $name/clk
     set start [lindex [rise_arrival $pin FF] 0]
     set net [[$buffer findITerm A] getNet]
+    set joint $buffer
     set lead 0.0
     set levels 0
     while {$lead < $sram_clock_lead} {
         set driver [driver_of $net]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $net
+        lassign [nearest_on_net $buffer $net] nearest distance
+        if {$joint eq $buffer && $distance > $sram_clock_reach} {
+            set joint [odb::dbInst_create $block [$buffer getMaster] sram_clock_tap_$taps]
+            set tap_net [odb::dbNet_create $block sram_tap_$taps]
+            $tap_net setSigType CLOCK
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $tap_net
+            [$joint findITerm Y] connect $tap_net
+            incr taps
+        } else {
+            [$joint findITerm A] disconnect
+        }
+        [$joint findITerm A] connect $net
+        if {$joint ne $buffer} {
+            $joint setLocation {*}[$nearest getLocation]
+            $joint setPlacementStatus PLACED
+        }
         estimate_parasitics -placement
         set lead [expr {$start - [lindex [rise_arrival $pin FF] 0]}]
         incr levels
     }
-    puts [format "Clock tree: %s clocked %.1f ps earlier at FF from %d levels up" $name $lead $levels]
+    puts [format "Clock tree: %s clocked %.1f ps earlier at FF from %d levels up%s" $name $lead $levels \
+        [expr {$joint eq $buffer ? "" : " through [$joint getName]"}]]
 }
+global_connect
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_built
 
 # Keep the buffers of the scan clock from the repairs
-foreach inst [concat $scan_mux_buffers $hclk_delays] {
+foreach inst [concat $scan_mux_buffers $scan_repeaters $hclk_delays] {
     $inst setDoNotTouch 1
 }
 
