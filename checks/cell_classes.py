@@ -19,12 +19,12 @@ ESTIMATE_WHOLE = 231000
 
 CLASSES = (
     "logic", "logic remapped by repair", "tie cells", "flip-flops and latches", "clock gates",
-    "clock tree buffers", "repair buffers", "hold buffers", "port buffers",
+    "clock tree buffers", "repair buffers", "repeaters", "hold buffers", "port buffers",
     "SRAMs", "lanes", "taps and edge cells", "fill and decap", "other",
 )
 MACRO_CLASSES = ("SRAMs", "lanes")
 SYNTHESIS_CLASSES = ("logic", "logic remapped by repair", "tie cells", "flip-flops and latches", "clock gates")
-BUFFER_CLASSES = ("clock tree buffers", "repair buffers", "hold buffers", "port buffers")
+BUFFER_CLASSES = ("clock tree buffers", "repair buffers", "repeaters", "hold buffers", "port buffers")
 
 # Classes by master, before any name is looked at
 SEQUENTIAL = re.compile(r"(DFF|SDF|DLL|DHL|DLH)")
@@ -36,6 +36,7 @@ LEF_CLASSES = {"SPACER": "fill and decap", "WELLTAP": "taps and edge cells", "EN
 NAME_RULES = [(kind, label, re.compile(pattern)) for kind, label, pattern in (
     ("clock tree buffers", "clkbuf_*", r"clkbuf_"),
     ("clock tree buffers", "sram_clock_buffer_*", r"sram_clock_buffer_"),
+    ("clock tree buffers", "sram_clock_tap_*", r"sram_clock_tap_"),
     ("clock tree buffers", "scan_clock_buffer_*", r"scan_clock_buffer_"),
     ("clock tree buffers", "scan_clock_delay_*", r"scan_clock_delay_"),
     ("clock tree buffers", "scan_mux_buffer_*", r"scan_mux_buffer_"),
@@ -47,6 +48,7 @@ NAME_RULES = [(kind, label, re.compile(pattern)) for kind, label, pattern in (
     ("port buffers", "input*", r"input\d+$"),
     ("port buffers", "output*", r"output\d+$"),
     ("hold buffers", "hold*", r"hold\d+$"),
+    ("repeaters", "transmit_repeater*", r"transmit_repeater\d+$"),
     ("repair buffers", "load_slew*", r"load_slew\d+$"),
     ("repair buffers", "rebuffer*", r"rebuffer\d+$"),
     ("repair buffers", "max_length*", r"max_length\d+$"),
@@ -463,7 +465,8 @@ def net_groups(design, masters, lane_ports, kinds):
             output_net[driven[0][0]] = index
 
     # Walk the trees from their roots
-    groups = {group: {"nets": 0, "wire_dbu": 0, "repair": collections.Counter(), "hold": 0} for group in GROUPS}
+    groups = {group: {"nets": 0, "wire_dbu": 0, "repair": collections.Counter(), "repeaters": 0, "hold": 0}
+              for group in GROUPS}
     covered = set()
     for root_index, driver in enumerate(drivers):
         if driver is not None and driver[0] in buffers:
@@ -512,6 +515,8 @@ def net_groups(design, masters, lane_ports, kinds):
             entry = groups[first_group(reached.get(child, 0), fallback)]
             if kind == "repair buffers":
                 entry["repair"][label] += 1
+            elif kind == "repeaters":
+                entry["repeaters"] += 1
             elif kind == "hold buffers":
                 entry["hold"] += 1
     if len(covered) != len(design["nets"]):
@@ -616,11 +621,12 @@ def write_tables(path, figures, lane_name, top_name, copies):
         "-------------------------------",
         "",
         "Each buffer tree of the top is followed from its root, a port or a pin of a cell that is no",
-        "clock tree, repair, hold or port buffer, to its sinks. A net or buffer goes to the first group",
-        "in the tables that a sink below it belongs to, and a sink of no group, such as an unnamed gate,",
-        "counts for the group of the tree's root. The rules of each group are listed after the tables.",
-        "Nets and wire count every net of the group, buffered or not, and the wire is the routed length",
-        "in the DEF.",
+        "clock tree, repair, hold or port buffer and no repeater, to its sinks. A net or buffer goes to",
+        "the first group in the tables that a sink below it belongs to, and a sink of no group, such as",
+        "an unnamed gate, counts for the group of the tree's root. The rules of each group are listed",
+        "after the tables. Nets and wire count every net of the group, buffered or not, and the wire is",
+        "the routed length in the DEF. Repeaters are the buffers that the placement plans on the",
+        "transmit bus, apart from those that the repairs add.",
         "",
     ]
     rows = []
@@ -628,9 +634,10 @@ def write_tables(path, figures, lane_name, top_name, copies):
         chosen = groups.values() if entry is None else [entry]
         repair = [sum(item["repair"].get(label, 0) for item in chosen) for label in labels]
         rows.append([group, number(sum(item["nets"] for item in chosen)),
-                     millimetres(sum(item["wire_dbu"] for item in chosen), units), number(sum(repair))]
+                     millimetres(sum(item["wire_dbu"] for item in chosen), units),
+                     number(sum(item["repeaters"] for item in chosen)), number(sum(repair))]
                     + [number(count) for count in repair])
-    lines += simple_table(["Group", "Nets", "Wire (mm)", "Repair buffers"]
+    lines += simple_table(["Group", "Nets", "Wire (mm)", "Repeaters", "Repair buffers"]
                           + [escape(label) for label in labels], rows)
 
     rows = []
@@ -742,7 +749,8 @@ def run(args, check):
     figures["top_nets"] = {"units": top["units"],
                            "groups": {group: dict(entry, repair=dict(entry["repair"])) for group, entry in groups.items()}}
     for group, entry in groups.items():
-        print(f"  {group:24s} repair {sum(entry['repair'].values()):>7,}  hold {entry['hold']:>7,}  "
+        print(f"  {group:24s} repeaters {entry['repeaters']:>6,}  repair {sum(entry['repair'].values()):>7,}  "
+              f"hold {entry['hold']:>7,}  "
               f"nets {entry['nets']:>7,}  wire {entry['wire_dbu'] / top['units'] / 1000:8.1f} mm")
 
     write_tables(args.table, figures, lane["name"], top["name"], copies)
