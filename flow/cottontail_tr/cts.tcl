@@ -131,7 +131,7 @@ foreach port {core_clk hclk} {
     # Repeat the wire to the buffer every 100 um
     # The mux moved from where placement buffered scan_clk for it. Left alone, the last 390 um
     # to the hclk mux took 600 ps in shift at SS, and the hclk registers then shifted 210 to
-    # 340 ps after the core_clk registers, which cost up to 9,600 hold buffers.
+    # 340 ps after the core_clk registers, which hold repair had to pad.
     set source [driver_of $net]
     if {$source eq ""} continue
     lassign [$source getLocation] x0 y0
