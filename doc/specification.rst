@@ -562,6 +562,16 @@ bits. The 30 um corridor adds 625 M4 tracks and 468 M6 tracks. The transmit pins
 spread over about 70 um of the west and east edges on M4 and M6. The first register
 stage sits about a third of the way across and the second about two thirds.
 
+Each stage of the bus has planned repeaters: one beside each pin, and the rest evenly
+spaced at most 150 um apart, or 100 um on the input stage. Unrepeated, 300 um of M4 from the
+port's BUFx2 reaches about 660 ps of slew at SS against the 320 ps limit, and one repeater
+brings it to about 155 ps at 270 ps of delay, inside the input stage's 294 ps. The input
+stage gets the closer pitch for hold, since its input delay counts from the early clock of a
+register near the mean arrival while its own register takes the late clock, about 80 ps
+later at SS. An input rises beside its pin into the corridor and an output leaves the
+corridor beside its pin, so that the bus stays out of the SRAM row, where the clock trunks
+cross it.
+
 Port sides of the top are given in `the interface description <interface.rst>`__.
 
 

@@ -31,3 +31,8 @@ buffers-T1b,cottontail_tr,trial,final,46.8,0,3.6,0,0,34062,,flow report; lanes C
 buffers-T2,cottontail_tr,trial,final,33.9,0,2.9,0,0,33074,,flow report; T1b and hold margin 0 after the tree; 2279 hold
 buffers-T3,cottontail_tr,6f7e1c7,final,24.1,0,6.2,0,0,28291,,flow report; lanes D; estimates from the extraction rules; routed repair to 6 ps; 993 hold; whole design 253427
 buffers-T4,cottontail_tr,trial,final,-160.4,-509.0,6.3,0,0,24296,,flow report; T3 and estimates from the rules in placement too; setup lost in detailed routing; dropped
+transmit-1,cottontail_tr,trial,clock trees,17.0,0,15.1,,,26709,79551,hold over both modes; 5615 planned repeaters on the transmit bus; SRAM clock taps
+transmit-1,cottontail_tr,trial,global route,-102.5,-1612.5,-38.2,0,,26709,79551,before the global-route repair
+transmit-1,cottontail_tr,trial,global repair,14.6,0,5.2,0,,27440,79629,hold padded only where missed
+transmit-1,cottontail_tr,trial,final,33.4,0,13.7,0,0,27440,79629,filled; extracted parasitics; ECO found nothing to repair
+transmit-1,cottontail_tr,trial,sign-off,38.8,0,10.7,,,,,slack; electrical and clock checks alone; all three pass
