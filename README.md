@@ -27,8 +27,10 @@ run judged the lane before the lane's run had passed; its top passed only in a r
 again by hand after the lane's (`runs/release_1.0.rst`).
 
 Commits after cfb75e9 change the flow for release 1.1, which places fewer repair and hold
-buffers (`runs/lane_buffers_1.rst`, `runs/top_buffers_1.rst`). Its layouts have not yet been
-signed off, so every figure below is still that of release 1.0.1.
+buffers (`runs/lane_buffers_1.rst`, `runs/top_buffers_1.rst`, `runs/top_transmit_1.rst`).
+Release 1.1 is not signed off: its trial layouts fail the top's IR drop (2.41% against 2%)
+and place 250,944 cells against its target of 250,000, both listed in `signoff/pending`. Every
+figure below is still that of release 1.0.1.
 
 ## Targets and results
 
@@ -72,7 +74,8 @@ levels (RTL freeze since commit 3f98412), the top testbench (12 runs) and the la
 testbench (3 runs), constraints by mode, the sign-off configuration, both levels through
 synthesis, floorplan, scan, placement, clock trees, routing and GDS, their whole sign-off
 with the release bars, the project's own checks, the hand-off views (`make handoff`) and
-the integration notes (`doc/integration.rst`). `signoff/pending` is empty.
+the integration notes (`doc/integration.rst`). At cfb75e9 `signoff/pending` is empty; at
+later commits it lists the two open items of release 1.1.
 
 Work of release 1.0.1: `make signoff` runs the lane's whole sign-off first and the top's
 only once the lane's has passed, each with every processor of the make
@@ -84,8 +87,17 @@ In progress for release 1.1, on commits after cfb75e9 and not yet signed off:
   cells, the lane keeps none of its timed placement's repairs, both levels estimate wires
   from the extraction rules after the floorplan, every repair on global routes or routed
   databases pads missed hold ends only, and the top's hold margin moved from the tree to
-  the routed database. In trial runs the whole design placed 253,427 cells (fill, decap
-  and taps aside) against 279,712 (`runs/lane_buffers_1.rst`, `runs/top_buffers_1.rst`).
+  the routed database (`runs/lane_buffers_1.rst`, `runs/top_buffers_1.rst`). A lane places
+  28,142 cells against 30,661, with 415 hold buffers against 1,883.
+- The transmit bus has planned repeaters, one beside each pin and the rest at most 150 um
+  apart (100 um on the input stage), and no repair buffer (`runs/top_transmit_1.rst`): 5,605
+  repeaters where 11,822 repair buffers stood. With them the top places 25,808 cells against
+  34,424, and the whole design 250,944 against 279,712 (fill, decap and taps aside).
+- A record run of the flow before the transmit plan (commit 970bd9e) signed off the lane,
+  at 16.3 mW against 16.6, and passed every check of the top but IR drop (2.05% on VDD),
+  at 202.0 mW against 208.7. With the transmit plan, sign-off's IR check reads 2.41% on
+  VDD and 2.01% on VSS, both beside the bus's register stages in the corridor, where
+  release 1.0 read 1.56%. That is the next work (`runs/signoff_1.1_trial.txt`).
 - The 16 synthesis warnings on a change of `scan_mode` racing the FIFO entries are
   explained, with the condition under which `scan_mode` may change, in the integration
   guide (Scan, Switching between modes) and in `tools/logs/`.
@@ -132,11 +144,10 @@ Open and known weaknesses:
   `core_rst_n` for one cycle after an odd number of slips and compare `err_partial` and the
   boundary outputs in the cycles that follow, in a bench that the mutant check counts. The
   testbench is locked in this release, so no such test was added.
-- The whole design places 279,712 cells without fill and taps against the requirements'
+- Release 1.0.1 places 279,712 cells without fill and taps against the requirements'
   estimate of about 231,000: each lane places 30,661 (26,800 of logic and registers), and
-  the top 34,424. The transmit bus keeps 11,822 repair buffers of the top's, about five on
-  each of its 2,304 wire segments of some 300 um. Moving the bus onto M6 and M7 alone was
-  not tried.
+  the top 34,424, with 11,822 repair buffers on the transmit bus. Release 1.1's flow brings
+  the whole design to 250,944, still above its target of 250,000, and is not signed off.
 - The lane testbench never runs scan mode, clock wander or a lane reset after the first,
   and it has not run on netlists. The gate-level check runs the top testbench only.
 - No constraint covers a scan capture cycle (`scan_mode` high, `scan_en` low).
