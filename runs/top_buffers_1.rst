@@ -123,3 +123,9 @@ the second (``clkbuf_leaf_19__07048_``, 653.4, 152.6 um). Both trials thus move 
 the corridor's two register stages, where release 1.0 dropped 1.56%, and the cause was not
 traced further. The record run's ``runs/signoff.csv`` is not committed, and no release run was
 made, so neither layout is a release.
+
+One fix was tried on T5 for the drop: the guides of the two register stages were widened
+from 60 to 120 um along the corridor, to halve the current density beside them. The global
+routes then missed setup by 242.7 ps on 79 ends, more than the route stage allows, and the
+run stopped there, so it was dropped without an IR check. The drop is open
+(``signoff/pending``).
