@@ -18,7 +18,8 @@ $(TOP_DIR)/floorplan/cottontail_tr.odb: $(call content,$(TOP_NETLIST) $(TOP_SDC)
 	$(TOP_ENV) $(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
 
 # Global placement with guides, scan stitching, repair and legalization
-$(TOP_DIR)/place/cottontail_tr.odb: $(call content,$(TOP_DIR)/floorplan/cottontail_tr.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/place.tcl)
+$(TOP_DIR)/place/cottontail_tr.odb: $(call content,$(TOP_DIR)/floorplan/cottontail_tr.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/place.tcl \
+		flow/common.tcl tools/pnr_hooks.tcl)
 	@mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) $(call pnr,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/logs/place.log)
 

@@ -6,6 +6,17 @@ open_stage floorplan
 # Bar the cells that synthesis bars, so that repair adds none of them
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# Estimate wires from the extraction rules on the later stages' routing layers, as they do
+# With the platform's value for signal wires, 32.3 ohm/um where the routed bus extracted at
+# 16 to 21, the repairs here buffered the top for slower wires than it gets, and the later
+# repairs took few of those buffers out again.
+source $::env(FLOW_DIR)/common.tcl
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+set_routing_layers -signal M2-M7 -clock M5-M7
+estimate_settings
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -384,7 +395,9 @@ set_dont_touch [get_nets -of_objects [concat [get_pins -of_objects $repeaters] \
     [get_pins {u_tx_pipeline.*/D u_tx_pipeline.*/QN}] [get_ports {tx_in[*] tx_out[*]}]]]
 puts "Transmit bus: [llength $repeaters] repeaters of $repeater_cell"
 
-global_placement -timing_driven -density 0.6
+# Keep none of the timed placement's own repairs, as in the lane: the repair below buys what
+# the estimates ask for
+global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 
 # Release the guides, since buffers that repair adds join the group of their driver and
 # would otherwise be pulled back into its box by legalization
