@@ -52,9 +52,12 @@ set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 
 # Centre the M5 straps on the core, so that no rail runs more than half a pitch past its last strap
 set core_width [expr {([$core_box xMax] - [$core_box xMin]) / double($dbu)}]
+# A pair of M5 straps every 5.4 um feeds the rails from no more than 2.7 um away. The transmit
+# stages draw up to 1 mW in a 10 um square of the corridor, and with a pair every 10.8 um the
+# rails there dropped 2.4% of the supply, against the top's 2%.
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m5_offset [expr {fmod($core_width - $m5_width - $m5_spacing, $m5_pitch) / 2}]
 
 # Build the standard-cell grid with its rails, M5 straps and the M8 and M9 mesh
