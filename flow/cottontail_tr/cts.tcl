@@ -223,10 +223,14 @@ set buffered {}
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {[$port getIoType] ne "INPUT" || $net eq "NULL"} continue
+    # Only a buffer that the repairs keep counts, one marked so or on a marked net: the
+    # reset ports lost theirs when the repair after the tree took out a repair buffer.
     set logic 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        set kept [expr {[$inst isDoNotTouch] || [$net isDoNotTouch]}]
+        if {![string match BUF* [[$inst getMaster] getName]] || !$kept} {
             set logic 1
         }
     }
