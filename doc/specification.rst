@@ -629,6 +629,8 @@ Power
 
 The lane grid has M1 and M2 rails with straps on M5 and M6. The top has M8 and M9 straps
 fed from a bump array on M9, and the lanes and SRAMs join them through via stacks. The
+top's rows draw from M1 and M2 rails and a pair of M5 straps every 5.4 um, dense enough for
+the transmit bus's register stages, which draw up to 1 mW in a 10 um square. The
 static IR drop is at most 3% per rail in total. A lane's drop adds to the top's drop at
 its via stacks, so the limit is shared as 2% for the top and 1% for a lane. The analysis
 takes 3 mW for each SRAM, 39 mW for all thirteen. Where the workload's Liberty power of an
