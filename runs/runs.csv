@@ -36,3 +36,10 @@ transmit-1,cottontail_tr,trial,global route,-102.5,-1612.5,-38.2,0,,26709,79551,
 transmit-1,cottontail_tr,trial,global repair,14.6,0,5.2,0,,27440,79629,hold padded only where missed
 transmit-1,cottontail_tr,trial,final,33.4,0,13.7,0,0,27440,79629,filled; extracted parasitics; ECO found nothing to repair
 transmit-1,cottontail_tr,trial,sign-off,38.8,0,10.7,,,,,slack; electrical and clock checks alone; all three pass
+buffers-I1,cottontail_tr,trial,final,24.7,0,6.3,0,0,26896,,flow report; T5 flow; free sites beside the transmit stages; timed placement keeps no repairs; IR 1.79% VDD; dropped
+buffers-I2,cottontail_tr,trial,final,4.9,0,6.3,0,0,25361,,flow report; T5 flow; timed placement keeps no repairs; whole design 250497
+buffers-I3,cottontail_tr,trial,final,17.7,0,9.8,0,0,27535,,flow report; I2 and M5 straps every 5.4 um; IR 1.42% VDD; 2296 hold
+buffers-C1,cottontail_tr,trial,final,27.4,0,6.3,0,0,23763,,flow report; I2 and placement estimates from the extraction rules; whole design 248899; sign-off setup 16.8 hold 1.5
+buffers-C2,cottontail_tr,trial,final,2.7,0,6.1,0,0,23779,,flow report; C1 and M5 straps every 5.4 um; IR 1.27% VDD 1.11% VSS; sign-off setup 1.6 hold 4.9
+buffers-C3,cottontail_tr,trial,global repair,-121.5,,5.5,0,,,,C1 and free sites beside the transmit stages; stopped before detailed routing; dropped
+buffers-C4,cottontail_tr,f5cb0f5,final,38.6,0,6.0,0,0,23853,,flow report; C2 and a kept buffer at every input port; whole design 248989; sign-off setup 32.6 hold 4.8
