@@ -37,7 +37,8 @@ $(LANE_DIR)/pdn/tr_lane.odb: $(call content,$(LANE_DIR)/floorplan/tr_lane.odb $(
 	$(LANE_ENV) $(call pnr,$(LANE_FLOW)/pdn.tcl,$(LANE_DIR)/logs/pdn.log)
 
 # Global placement, scan stitching, repair and legalization
-$(LANE_DIR)/place/tr_lane.odb: $(call content,$(LANE_DIR)/pdn/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan.tcl $(LANE_FLOW)/settings.tcl flow/common.tcl)
+$(LANE_DIR)/place/tr_lane.odb: $(call content,$(LANE_DIR)/pdn/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan.tcl $(LANE_FLOW)/settings.tcl flow/common.tcl \
+		tools/pnr_hooks.tcl)
 	$(LANE_ENV) $(call pnr,$(LANE_FLOW)/place.tcl,$(LANE_DIR)/logs/place.log)
 
 # Pictures of a stage, drawn from its DEF
