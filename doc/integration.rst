@@ -22,10 +22,10 @@ the final layouts.
 The design is described in `the specification <specification.rst>`__ and every port and
 register in `the interface description <interface.rst>`__. This guide covers what you need to
 place, connect, time, power and test the block. A figure that will change with a new layout
-names the run it comes from. They come from the release run of release 1.0, commit
-``35f1036`` (``runs/release_1.0.rst``), whose records are ``runs/checks_3.txt`` (the
-project's own checks on its layouts), ``runs/cottontail_tr_signoff_4.txt`` and
-``runs/tr_lane_signoff_4.txt``. Both levels are signed off in that run.
+names the run it comes from. They come from the release run of release 1.1, commit
+``1c5ff61`` (``runs/release_1.1.rst``), whose records are ``runs/checks_4.txt`` (the
+project's own checks on its layouts) and ``runs/release_1.1_signoff.txt`` (the sign-off of
+both levels). Both levels are signed off in that run.
 
 
 Views
@@ -33,7 +33,7 @@ Views
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``, where LEVEL is
 ``cottontail_tr`` or ``tr_lane``, and lists each file with its size in
-``build/handoff/README.md``. The files of the release run are listed in ``runs/handoff_1.txt``.
+``build/handoff/README.md``. The files of the release run are listed in ``runs/handoff_2.txt``.
 The three SPEF files of a level are one extraction under each corner's name, because the kit
 has one set of extraction rules. You need the lane's views wherever you read the top's
 netlist, because the top instantiates ``tr_lane`` eight times.
@@ -67,13 +67,14 @@ include the block's clock insertion and pass no RAM.
 
 The lane's abstract and timing models in the hand-off are those that the top was closed
 with. In the release run, the top timed with the lane's models gave the same worst setup
-slack as flat timing of the final layouts in shift, and more elsewhere: +51.7 ps against
-+18.0 ps at SS in functional mode, where the worst flat path lies inside a lane. The worst
-hold slack was +10.6 ps with the models against +9.3 ps flat at FF in functional mode. On
-one endpoint the largest difference was hold at ``u_lane7/fd_stuff`` in shift at SS, 468.6 ps
-with the models against 530.5 ps flat, and the models were at most 16.6 ps optimistic on any
-endpoint (hold at ``u_lane4/bnd_raw_in[16]``, functional, SS). The full table is in
-``runs/handoff_1.txt`` and, after ``make handoff-timing``, in
+slack as flat timing of the final layouts in shift, and more elsewhere: +33.3 ps against
++13.4 ps at SS in functional mode, where the worst flat path lies inside a lane. The worst
+hold slack was +4.8 ps both ways at FF. On one endpoint the largest difference was hold at
+``u_lane1/bnd_par_in`` in shift at SS, 129.6 ps with the models against 200.2 ps flat, and
+the models were at most 43.9 ps optimistic on any endpoint (setup at ``u_lane0/scan_in[0]``
+in shift at SS, with 4,597.1 ps of flat slack) and at most 17.2 ps in functional mode (setup
+at the transmit register ``u_tx_pipeline.middle[201]``, SS). The full table is in
+``runs/handoff_2.txt`` and, after ``make handoff-timing``, in
 ``build/handoff/model_vs_flat.txt``.
 
 To time the block flat, link the top's netlist over the lane's, read the top's SPEF and then
@@ -125,16 +126,16 @@ Port             Clock in the constraints          Period    Uncertainty     Mod
 
 ``core_clk`` enters on the south edge between lanes 3 and 4 and ``lane_clk[N]`` under lane N.
 The block presents the insertion below, which is the latest clock arrival at a flop with the
-derates of the constraints (release run of commit ``35f1036``, ``runs/checks_3.txt``).
+derates of the constraints (release run of commit ``1c5ff61``, ``runs/checks_4.txt``).
 
 =============================================  ========  ========  ========
 Figure                                         SS        FF        Limit
 =============================================  ========  ========  ========
-``core_clk``, port to the latest flop          553.3 ps  347.7 ps  600 ps
-``core_clk``, port to the lanes' pins          342.4 ps  221.1 ps  370 ps
-``core_clk``, lane pin to its latest flop      206.1 ps  123.4 ps  230 ps
-``core_clk`` skew over both levels             32.8 ps   30.3 ps   100 ps
-``lane_clk``, lane pin to its latest flop,     229.3 ps  130.8 ps  350 ps
+``core_clk``, port to the latest flop          521.9 ps  329.0 ps  600 ps
+``core_clk``, port to the lanes' pins          304.0 ps  199.8 ps  370 ps
+``core_clk``, lane pin to its latest flop      218.2 ps  129.5 ps  230 ps
+``core_clk`` skew over both levels             47.0 ps   34.9 ps   100 ps
+``lane_clk``, lane pin to its latest flop,     249.2 ps  144.3 ps  350 ps
 worst of the eight lanes
 =============================================  ========  ========  ========
 
@@ -230,17 +231,17 @@ In functional mode ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are 
 ``scan_out`` is not timed. The lane's core-side budgets, which share each core cycle between
 the lane and the top, are derived in `the timing budgets <timing_budgets.rst>`__.
 
-The release run of commit ``35f1036`` met these budgets in both modes at SS and FF.
+The release run of commit ``1c5ff61`` met these budgets in both modes at SS and FF.
 
 ================================================  ==========  ===================================
 Figure                                            Value       Source
 ================================================  ==========  ===================================
-top setup slack (SS, functional)                  +51.7 ps    ``runs/cottontail_tr_signoff_4.txt``
-top hold slack (FF, functional)                   +10.9 ps    ``runs/cottontail_tr_signoff_4.txt``
-flat setup slack over both levels                 +18.0 ps    ``runs/checks_3.txt``
-flat hold slack over both levels                  +9.3 ps     ``runs/checks_3.txt``
-ADC window, least setup slack at a capture flop   +351.1 ps   `the capture table <capture_skew.rst>`__
-ADC window, least hold slack at a capture flop    +223.4 ps   `the capture table <capture_skew.rst>`__
+top setup slack (SS, functional)                  +32.6 ps    ``runs/release_1.1_signoff.txt``
+top hold slack (FF, functional)                   +4.8 ps     ``runs/release_1.1_signoff.txt``
+flat setup slack over both levels                 +13.4 ps    ``runs/checks_4.txt``
+flat hold slack over both levels                  +4.8 ps     ``runs/checks_4.txt``
+ADC window, least setup slack at a capture flop   +349.3 ps   `the capture table <capture_skew.rst>`__
+ADC window, least hold slack at a capture flop    +227.1 ps   `the capture table <capture_skew.rst>`__
 ================================================  ==========  ===================================
 
 The capture table also names the worst pin of each lane at each corner.
@@ -281,14 +282,14 @@ these figures. It runs on the power of the test workload, with each RAM at 3 mW 
 =============================  =====  ======================  =========================================
 Level                          Limit  Drop                    Run
 =============================  =====  ======================  =========================================
-top                            2%     1.56% VDD, 1.45% VSS    release run of commit ``35f1036``
-                                                              (``runs/cottontail_tr_signoff_4.txt``)
-lane                           1%     0.31% VDD, 0.30% VSS    release run of commit ``35f1036``
-                                                              (``runs/tr_lane_signoff_4.txt``)
+top                            2%     1.30% VDD, 1.12% VSS    release run of commit ``1c5ff61``
+                                                              (``runs/release_1.1.rst``)
+lane                           1%     0.32% VDD, 0.36% VSS    release run of commit ``1c5ff61``
+                                                              (``runs/release_1.1.rst``)
 =============================  =====  ======================  =========================================
 
-In the same workload the block draws 208.7 mW at TT with its lanes and RAMs, of which each lane
-draws 16.6 mW (``runs/cottontail_tr_signoff_4.txt`` and ``runs/tr_lane_signoff_4.txt``).
+In the same workload the block draws 204.0 mW at TT with its lanes and RAMs, of which each lane
+draws 16.3 mW (``runs/release_1.1_signoff.txt``).
 
 
 Scan
@@ -329,10 +330,10 @@ edge. A chain can hold inverters, so tell your test tool the inversion of each c
 ==========================================  ===========================  ========================
 Figure                                      Value                        Source
 ==========================================  ===========================  ========================
-chains that shift exactly their length      40 of 40, longest 1648       ``runs/checks_3.txt``
+chains that shift exactly their length      40 of 40, longest 1648       ``runs/checks_4.txt``
                                             flops
-flat shift setup slack, SS and FF           +2200.5 ps, +1612.4 ps       ``runs/checks_3.txt``
-flat shift hold slack, SS and FF            +36.8 ps, +13.5 ps           ``runs/checks_3.txt``
+flat shift setup slack, SS and FF           +1961.6 ps, +1533.0 ps       ``runs/checks_4.txt``
+flat shift hold slack, SS and FF            +27.0 ps, +4.8 ps            ``runs/checks_4.txt``
 ==========================================  ===========================  ========================
 
 Only shift is constrained. No SDC covers a capture cycle (``scan_mode`` high with ``scan_en``
@@ -374,7 +375,7 @@ on estimates.
   way at every corner, and sign-off marks these paths as estimates. No port path of the
   block passes a RAM.
 * The power of the RAMs, taken as at least 3 mW each (39 mW for the thirteen), and with it the
-  block's 208.7 mW and the IR drop of the top.
+  block's 204.0 mW and the IR drop of the top.
 * The DRC and LVS of the top, where the RAMs are empty cells checked as their LEF pins.
 
 To refresh the figures after a new layout, run ``make signoff`` and take the new values from
