@@ -15,6 +15,10 @@ sdc = ["constraints/tr_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/tr_lane_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tr_lane_capture.sdc"]
+
 # Port budgets of the lane, derived in the timing budgets document
 [[timing.port]]
 name = ["core_rst_n", "fd_*", "ctl_run", "bnd_raw_in*", "bnd_smp_in*", "bnd_par_in"]
@@ -29,12 +33,12 @@ output_ns = [0.0, 0.65]
 # The tester drives inputs and strobes outputs at mid-cycle of the scan clock
 [[timing.port]]
 name = ["adc_data*", "lane_rst_n", "core_rst_n", "fd_*", "ctl_run", "bnd_raw_in*", "bnd_smp_in*", "bnd_par_in", "scan_in*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [5.0, 5.0]
 
 [[timing.port]]
 name = ["err_partial*", "smp_data*", "raw_data*", "bnd_raw_out*", "bnd_smp_out*", "bnd_par_out", "stat_*", "scan_out*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
