@@ -297,7 +297,7 @@ def run(args, check):
     # Shift a random pattern through every chain
     log = os.path.join(args.build, "simulation.log")
     command = args.simulator.format(files=shlex.quote(file_list), top="scan_tb")
-    print(f"shifting {cycles} cycles: {command}")
+    print(f"shifting {cycles} cycles in the simulator, sources listed in {file_list}")
     start = time.time()
     with open(log, "w") as output:
         status = subprocess.run(command, shell=True, stdout=output, stderr=subprocess.STDOUT).returncode
