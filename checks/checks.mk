@@ -39,6 +39,7 @@ check-flat-timing:
 	$(PYTHON) checks/flat_timing.py --top cottontail_tr --top-netlist $(call check_netlist,cottontail_tr) \
 		--block tr_lane --block-netlist $(call check_netlist,tr_lane) $(CHECK_PARASITICS) \
 		--sdc func=constraints/cottontail_tr_func.sdc --sdc shift=constraints/cottontail_tr_shift.sdc \
+		--sdc capture=constraints/cottontail_tr_capture.sdc \
 		$(addprefix --corner ,$(CHECK_CORNERS)) --timer '$(CHECK_TIMER)' \
 		--out $(CHECKS_DIR)/flat --json $(CHECKS_DIR)/flat_timing.json
 

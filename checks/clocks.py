@@ -103,6 +103,7 @@ def run(args, check):
             print(f"  {'pass' if ok else 'FAIL'}  {name}: {value} ps, at most {limit} ps")
             if not ok:
                 misses.append(f"{name} {value} ps at {corner}")
+        result["capture"] = capture_branches(args.flat, corner, sinks, lanes, fail)
         figures[corner] = result
 
     worst = {key: max(figures[corner]["core_clk"][key] for corner in args.corner)
@@ -110,6 +111,46 @@ def run(args, check):
     lane_worst = max(entry["insertion_ps"] for corner in args.corner for entry in figures[corner]["lane_clk"].values())
     check.finish(misses, f"core_clk skew {worst['skew_ps']} ps, insertion {worst['insertion_ps']} ps, "
                          f"lane_clk insertion {lane_worst} ps")
+
+
+def capture_branches(flat, corner, func_sinks, lanes, fail):
+    """scan_clk arrival in capture, grouped by the functional clock of each register."""
+    path = os.path.join(flat, f"capture_{corner}", "clock_sinks.tsv")
+    try:
+        rows = read_table(path, ("pin", "early", "late", "kind"))
+        for row in rows:
+            row["early"] = float(row["early"])
+            row["late"] = float(row["late"])
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        fail(f"cannot read the capture clock arrivals of {corner}: {error}")
+    domain = {row["pin"]: row["clock"] for row in func_sinks}
+    groups = {}
+    for row in rows:
+        if row["kind"] == "macro":
+            name = "SRAM clock pins"
+        else:
+            clock = domain.get(row["pin"], "no functional clock")
+            if clock.startswith("lane_clk"):
+                name = "lane_clk in lanes"
+            elif clock == "core_clk":
+                name = "core_clk in lanes" if lane_of(row["pin"], lanes) else "core_clk at top"
+            else:
+                name = clock
+        groups.setdefault(name, []).append(row)
+    if not groups:
+        fail(f"no register on scan_clk in capture at {corner}")
+
+    # Print each branch's arrival range, and the spread over all of them
+    table = {}
+    print(f"  scan_clk arrival in capture at {corner}, by functional clock:")
+    for name, members in sorted(groups.items()):
+        early = min(row["early"] for row in members)
+        late = max(row["late"] for row in members)
+        table[name] = {"registers": len(members), "earliest_ps": round(early, 1), "latest_ps": round(late, 1)}
+        print(f"    {name:<22} {len(members):>6} registers, {early:7.1f} to {late:7.1f} ps")
+    spread = max(entry["latest_ps"] for entry in table.values()) - min(entry["earliest_ps"] for entry in table.values())
+    print(f"    spread over all branches {spread:.1f} ps")
+    return {"branches": table, "spread_ps": round(spread, 1)}
 
 
 if __name__ == "__main__":

@@ -1,21 +1,7 @@
 # Flat timing session
 
-set mode $::env(CHECK_MODE)
-set corner $::env(CHECK_CORNER)
-set out $::env(CHECK_OUT)
-set lanes $::env(CHECK_INSTANCES)
-file mkdir $out
 source [file dirname [info script]]/session.tcl
-
-# Read the cells of the corner, all three threshold flavours, and the SRAMs
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
-    }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+set lanes $::env(CHECK_INSTANCES)
 
 # Link the top over the lane's own netlist
 read_verilog $::env(CHECK_BLOCK_NETLIST)
@@ -47,13 +33,13 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_clocks lane_clk_*] -to [get_clocks core_clk]
 }
 
-# Hold each lane's functional clock inputs low in shift, as the lane's own constraints do
-# In shift the top's trees carry scan_clk to the lanes' core_clk and lane_clk pins too. Each
+# Hold each lane's functional clock inputs low in shift and capture, as the lane's own constraints do
+# In both test modes the top's trees carry scan_clk to the lanes' core_clk and lane_clk pins too. Each
 # lane's clock mux then passes its scan_clk input: the mapped cell computes
 # (scan + !scan_mode) & (clock + scan_mode) & (scan + clock), which is scan whenever
 # scan_mode is high, whatever the functional clock does. Its redundant arc from the clock
 # input would otherwise time the lane's registers from the later of both edges.
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     foreach lane $lanes {
         foreach port {core_clk lane_clk} {
             set buffers [get_cells -of_objects [get_pins -of_objects [get_nets $lane/$port] -filter "direction == input"]]
@@ -85,25 +71,13 @@ foreach line [split $annotation \n] {
 puts "Loaded nets without parasitics: [llength $unannotated]"
 
 # Report setup and hold
-set summary [open $out/summary.tsv w]
-puts $summary "mode\t$mode"
-puts $summary "corner\t$corner"
-puts $summary "clocks\t$::env(CHECK_CLOCKS)"
-puts $summary "unannotated\t[llength $unannotated]"
-puts $summary "setup_wns_ps\t[figure {report_worst_slack -max}]"
-puts $summary "setup_tns_ps\t[figure {report_tns -max}]"
-puts $summary "hold_wns_ps\t[figure {report_worst_slack -min}]"
-puts $summary "hold_tns_ps\t[figure {report_tns -min}]"
-close $summary
-puts "Writing the worst paths"
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
+write_summary $out $mode $corner [list clocks $::env(CHECK_CLOCKS) unannotated [llength $unannotated]]
 set unannotated_file [open $out/unannotated.txt w]
 puts $unannotated_file [join $unannotated \n]
 close $unannotated_file
 write_endpoint_slacks $out/endpoints.tsv $lanes
 
-if {$mode ne "func"} {
+if {$mode eq "shift"} {
     puts "Wrote $out"
     exit
 }
@@ -134,46 +108,58 @@ proc arrivals {pin edge} {
 }
 
 # Write the flops that each ADC pin of each lane reaches, with the data and clock arrivals and slacks
-puts "Writing the capture flops of [llength $lanes] lanes"
-set capture [open $out/capture.tsv w]
-puts $capture "lane\tpin\tflop\tdata_early\tdata_late\tclock_early\tclock_late\tsetup_slack\thold_slack"
-foreach lane $lanes {
-    foreach pin [get_pins "$lane/adc_data* $lane/lane_rst_n"] {
-        set reached 0
-        foreach data [get_fanout -from $pin -endpoints_only -flat] {
-            if {[get_property $data direction] ne "input" || [get_property $data is_hierarchical]} continue
-            set flop [get_cells -of_objects $data]
-            set clock [get_pins -of_objects $flop -filter "is_register_clock == 1"]
-            puts $capture [join [list $lane [get_full_name $pin] [get_full_name $flop] \
-                {*}[arrivals $data any] {*}[arrivals $clock rise] \
-                [get_property $data slack_max] [get_property $data slack_min]] \t]
-            incr reached
-        }
-        if {!$reached} {
-            puts $capture [join [list $lane [get_full_name $pin] {}] \t]
+if {$mode eq "func"} {
+    puts "Writing the capture flops of [llength $lanes] lanes"
+    set capture [open $out/capture.tsv w]
+    puts $capture "lane\tpin\tflop\tdata_early\tdata_late\tclock_early\tclock_late\tsetup_slack\thold_slack"
+    foreach lane $lanes {
+        foreach pin [get_pins "$lane/adc_data* $lane/lane_rst_n"] {
+            set reached 0
+            foreach data [get_fanout -from $pin -endpoints_only -flat] {
+                if {[get_property $data direction] ne "input" || [get_property $data is_hierarchical]} continue
+                set flop [get_cells -of_objects $data]
+                set clock [get_pins -of_objects $flop -filter "is_register_clock == 1"]
+                puts $capture [join [list $lane [get_full_name $pin] [get_full_name $flop] \
+                    {*}[arrivals $data any] {*}[arrivals $clock rise] \
+                    [get_property $data slack_max] [get_property $data slack_min]] \t]
+                incr reached
+            }
+            if {!$reached} {
+                puts $capture [join [list $lane [get_full_name $pin] {}] \t]
+            }
         }
     }
+    close $capture
 }
-close $capture
 
 # Write the clock arrival at every flop and at the lanes' clock pins, with the tree propagated
 # A lane's clock pin is timed at the first cells that its port net reaches inside the lane.
+# In capture the SRAMs are listed too, since scan_clk reaches every domain and macro at once.
 if {!$propagated} {
     set_propagated_clock [all_clocks]
     set propagated 1
 }
 puts "Writing the clock arrival at every flop"
 set sinks [open $out/clock_sinks.tsv w]
-puts $sinks "clock\tpin\tearly\tlate"
+puts $sinks "clock\tpin\tearly\tlate\tkind"
 foreach clock [all_clocks] {
     set name [get_full_name $clock]
     foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
-        puts $sinks [join [list $name [get_full_name $pin] {*}[arrivals $pin rise]] \t]
+        if {[get_property $cell is_clock_gate]} continue
+        set kind flop
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+            if {$mode ne "capture"} continue
+            set kind macro
+        }
+        puts $sinks [join [list $name [get_full_name $pin] {*}[arrivals $pin rise] $kind] \t]
     }
 }
 close $sinks
+if {$mode eq "capture"} {
+    puts "Wrote $out"
+    exit
+}
 set lane_pins [open $out/lane_pins.tsv w]
 puts $lane_pins "lane\tpin\tearly\tlate"
 foreach lane $lanes {

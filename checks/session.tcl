@@ -49,3 +49,40 @@ proc least {values} {
     }
     tcl::mathfunc::min {*}$finite
 }
+
+# Read the cells of a corner, all three threshold flavours, and the SRAMs
+proc read_corner_libraries {corner} {
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    foreach vt {RVT LVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+        }
+    }
+    read_liberty $lib_dir/fakeram_256x64.lib
+    read_liberty $lib_dir/fakeram7_256x32.lib
+}
+
+# Write setup and hold figures with any further rows, and the worst paths
+proc write_summary {out mode corner rows} {
+    set summary [open $out/summary.tsv w]
+    puts $summary "mode\t$mode"
+    puts $summary "corner\t$corner"
+    foreach {key value} $rows {
+        puts $summary "$key\t$value"
+    }
+    puts $summary "setup_wns_ps\t[figure {report_worst_slack -max}]"
+    puts $summary "setup_tns_ps\t[figure {report_tns -max}]"
+    puts $summary "hold_wns_ps\t[figure {report_worst_slack -min}]"
+    puts $summary "hold_tns_ps\t[figure {report_tns -min}]"
+    close $summary
+    puts "Writing the worst paths"
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup.rpt
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
+}
+
+# Take the mode, corner and report folder of this session, and read its cells
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set out $::env(CHECK_OUT)
+file mkdir $out
+read_corner_libraries $corner

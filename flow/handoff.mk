@@ -5,7 +5,7 @@ HANDOFF_LANE := $(HANDOFF_DIR)/tr_lane
 HANDOFF_TOP := $(HANDOFF_DIR)/cottontail_tr
 HANDOFF_FLOW := flow/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 
 level_views = $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
@@ -63,7 +63,7 @@ $(HANDOFF_TOP)/cottontail_tr.lef: $(call content,$(TOP_DIR)/final/cottontail_tr.
 	$(HANDOFF_TOP_ENV) VIEW=lef VIEWS_DIR=$(@D) $(call pnr,$(TOP_FLOW)/abstract.tcl,$(TOP_DIR)/logs/views_lef.log)
 	$(show_view)
 
-$(HANDOFF_TOP)/cottontail_tr_%.lib: $(call content,$(TOP_DIR)/final/cottontail_tr.odb $(TOP_SDC) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/design.tcl \
+$(HANDOFF_TOP)/cottontail_tr_%.lib: $(call content,$(TOP_DIR)/final/cottontail_tr.odb $(TOP_SDC) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/design.tcl flow/timing_model.tcl \
 		$(foreach corner,$(HANDOFF_CORNERS),$(TOP_LANE_VIEWS)/tr_lane_$(corner).lib))
 	@mkdir -p $(@D) $(TOP_DIR)/logs
 	$(HANDOFF_TOP_ENV) LANE_LIB=$(TOP_LANE_VIEWS)/tr_lane_$*.lib VIEW=$* VIEWS_DIR=$(@D) \
@@ -105,5 +105,6 @@ handoff-timing: $(call content,$(foreach corner,$(CHECK_CORNERS),$(TOP_LANE_VIEW
 	$(PYTHON) checks/model_vs_flat.py --top cottontail_tr --top-netlist $(BUILD)/signoff/cottontail_tr/layout/final.v \
 		--top-spef '$(BUILD)/signoff/cottontail_tr/parasitics/{corner}.spef' --model '$(TOP_LANE_VIEWS)/tr_lane_{corner}.lib' \
 		--sdc func=constraints/cottontail_tr_func.sdc --sdc shift=constraints/cottontail_tr_shift.sdc \
+		--sdc capture=constraints/cottontail_tr_capture.sdc \
 		$(addprefix --corner ,$(CHECK_CORNERS)) --timer '$(STA)' --flat $(CHECKS_DIR)/flat \
 		--out $(CHECKS_DIR)/model --json $(CHECKS_DIR)/model_vs_flat.json --table $(HANDOFF_DIR)/model_vs_flat.txt

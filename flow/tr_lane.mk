@@ -84,7 +84,7 @@ $(LANE_DIR)/views/tr_lane.lef: $(call content,$(LANE_DIR)/final/tr_lane.odb $(LA
 	@mkdir -p $(@D)
 	$(LANE_ENV) VIEW=lef $(call pnr,$(LANE_FLOW)/abstract.tcl,$(LANE_DIR)/logs/views_lef.log)
 
-$(LANE_DIR)/views/tr_lane_%.lib: $(call content,$(LANE_DIR)/final/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/abstract.tcl)
+$(LANE_DIR)/views/tr_lane_%.lib: $(call content,$(LANE_DIR)/final/tr_lane.odb $(LANE_SDC) $(LANE_FLOW)/abstract.tcl flow/timing_model.tcl)
 	@mkdir -p $(@D)
 	$(LANE_ENV) VIEW=$* $(call pnr,$(LANE_FLOW)/abstract.tcl,$(LANE_DIR)/logs/views_$*.log)
 
