@@ -49,8 +49,8 @@ Verilog netlist    both    routed netlist with the scan chains         gate-leve
                            stitched                                    and equivalence
 SPEF               both    extracted parasitics of the level, one      flat timing with the netlists
                            file a corner
-SDC                both    constraints of the ``func`` and ``shift``   the block's own timing, and its port
-                           modes                                       budgets
+SDC                both    constraints of the ``func``, ``shift``      the block's own timing, and its port
+                           and ``capture`` modes                       budgets
 GDS                top     the top's layout with the cells and the     stream-in at the chip level
                            eight lanes merged, and the RAMs as empty
                            cells
@@ -114,15 +114,16 @@ an unknown phase each. They follow the same steered synthesizer as ``core_clk``,
 its long-term frequency, and each lane's FIFO absorbs phase wander of up to three words either
 way.
 
-===============  ================================  ========  ==============  ======
+===============  ================================  ========  ==============  =======
 Port             Clock in the constraints          Period    Uncertainty     Mode
                                                              (setup, hold)
-===============  ================================  ========  ==============  ======
+===============  ================================  ========  ==============  =======
 ``core_clk``     ``core_clk``                      1.000 ns  30, 10 ps       func
 ``lane_clk[N]``  ``lane_clk_0`` to ``lane_clk_7``  1.000 ns  30, 10 ps       func
 ``hclk``         ``hclk``                          4.000 ns  120, 10 ps      func
-``scan_clk``     ``scan_clk``                      10.0 ns   30, 10 ps       shift
-===============  ================================  ========  ==============  ======
+``scan_clk``     ``scan_clk``                      10.0 ns   30, 10 ps       shift,
+                                                                             capture
+===============  ================================  ========  ==============  =======
 
 ``core_clk`` enters on the south edge between lanes 3 and 4 and ``lane_clk[N]`` under lane N.
 The block presents the insertion below, which is the latest clock arrival at a flop with the
@@ -223,8 +224,8 @@ AHB-Lite           ``hsel``, ``haddr``, ``htrans``, ``hwrite``,  hclk         in
                    ``hwdata``, ``hready``
 AHB-Lite           ``hreadyout``, ``hrdata``, ``hresp``          hclk         output 0 to 1.6 ns
 Resets             ``core_rst_n``, ``hresetn``                   none         at most 1.0 ns to the synchronizers
-Scan, shift mode   every data input                              scan_clk     input 5.0 ns
-Scan, shift mode   every output                                  scan_clk     output 0 to 5.0 ns
+Scan, both modes   every data input                              scan_clk     input 5.0 ns
+Scan, both modes   every output                                  scan_clk     output 0 to 5.0 ns
 =================  ============================================  ===========  =====================================
 
 In functional mode ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are held low and
@@ -295,22 +296,27 @@ draws 16.3 mW (``runs/release_1.1_signoff.txt``).
 Scan
 ====
 
-The block has one shift mode on ``scan_clk``. Every flop is scanned except the flops of the
-two reset synchronizers. Each chain stays inside one clock domain and one level, so no chain
+The block has two test modes on ``scan_clk``, shift and capture. Every flop is scanned
+except the flops of the two reset synchronizers. Each chain stays inside one clock domain and one level, so no chain
 needs a lockup latch, and the chains are stitched by location in the layout
 (``flow/tr_lane/scan.tcl``, at both levels).
 
-=============  ===================  =========================================================
-Port           Functional use       Shift
-=============  ===================  =========================================================
-``scan_mode``  low                  high. Every clock multiplexer of both levels passes
-                                    ``scan_clk``, and both synchronized resets stay inactive.
-``scan_en``    low                  high. Every flop takes its scan input and every clock gate
-                                    is open.
-``scan_clk``   low                  10.0 ns period (100 MHz)
-``scan_in``    low                  driven 5 ns after each rising ``scan_clk`` edge
-``scan_out``   not used             strobed 5 ns before the next rising edge
-=============  ===================  =========================================================
+=============  ==========  ===================================  ===================================
+Port           Functional  Shift                                Capture
+=============  ==========  ===================================  ===================================
+``scan_mode``  low         high. Every clock multiplexer of     high
+                           both levels passes ``scan_clk``,
+                           and both synchronized resets stay
+                           inactive.
+``scan_en``    low         high. Every flop takes its scan      low. Every flop takes its
+                           input and every clock gate is open.  functional input and every clock
+                                                                gate follows its enable.
+``scan_clk``   low         10.0 ns period (100 MHz)             10.0 ns period, one or more pulses
+``scan_in``    low         driven 5 ns after each rising        not used
+                           ``scan_clk`` edge
+``scan_out``   not used    strobed 5 ns before the next rising  strobed as in shift
+                           edge
+=============  ==========  ===================================  ===================================
 
 ==================  ==================  ================================
 Scan port bits      Level               Chain
@@ -327,6 +333,17 @@ edge. A chain can hold inverters, so tell your test tool the inversion of each c
 ``checks/scan_shift.py`` counts the length and inversion of every chain and writes them to
 ``build/checks/scan_shift_cottontail_tr.json``.
 
+In capture every multiplexer passes ``scan_clk`` at once, so the ``lane_clk``, ``core_clk``
+and ``hclk`` domains and the RAMs take one edge through branches that were balanced only
+within their own clock. Every path between them, the lanes' FIFO crossings and the AHB
+bridge included, is then an ordinary path of ``scan_clk`` and is timed in full. The capture
+constraints (``constraints/*_capture.sdc``) hold no exception between registers, and the
+figures below met without a buffer added for capture. The test tool therefore needs to
+mask no path for timing. It must treat the read data of the thirteen RAMs as unknown
+unless it models them, because the RAMs are outside the chains and their contents are not
+set by a scan load, and it must leave the two reset synchronizers out, which
+``scan_mode`` bypasses.
+
 ==========================================  ===========================  ========================
 Figure                                      Value                        Source
 ==========================================  ===========================  ========================
@@ -334,10 +351,16 @@ chains that shift exactly their length      40 of 40, longest 1648       ``runs/
                                             flops
 flat shift setup slack, SS and FF           +1961.6 ps, +1533.0 ps       ``runs/checks_4.txt``
 flat shift hold slack, SS and FF            +27.0 ps, +4.8 ps            ``runs/checks_4.txt``
+flat capture setup slack, SS and FF         +1961.6 ps, +1533.0 ps       ``runs/capture_mode_1.rst``
+flat capture hold slack, SS and FF          +27.0 ps, +4.8 ps            ``runs/capture_mode_1.rst``
+lane capture setup and hold, SS             +4726.5 ps, +27.0 ps         ``runs/capture_mode_1.rst``
+lane capture setup and hold, FF             +4844.7 ps, +9.3 ps          ``runs/capture_mode_1.rst``
+top capture setup and hold, SS              +1961.6 ps, +35.6 ps         ``runs/capture_mode_1.rst``
+top capture setup and hold, FF              +1533.0 ps, +4.8 ps          ``runs/capture_mode_1.rst``
+spread of ``scan_clk`` over all branches    414.0 ps, 244.2 ps           ``runs/capture_mode_1.rst``
+in capture, SS and FF
+buffers added for capture                   none                         ``runs/capture_mode_1.rst``
 ==========================================  ===========================  ========================
-
-Only shift is constrained. No SDC covers a capture cycle (``scan_mode`` high with ``scan_en``
-low), so its timing has not been checked. The RAMs are outside the chains.
 
 Switching between modes
 -----------------------

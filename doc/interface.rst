@@ -189,14 +189,14 @@ Top ports
      - in
      - 40
      - ``scan_clk``
-     - input 5 ns, shift mode
+     - input 5 ns, shift and capture
      - chain inputs, bits 4i+3 to 4i for lane i, bits 38 to 32 the top's ``core_clk``
        chains, bit 39 the top's ``hclk`` chain
    * - ``scan_out[39:0]``
      - out
      - 40
      - ``scan_clk``
-     - output 5 ns, shift mode
+     - output 5 ns, shift and capture
      - chain outputs in the same order, low in the RTL until the chains are stitched
 
 In the top, lane i is the instance ``u_lane<i>`` and converter c is i / 2.
@@ -255,19 +255,19 @@ port.
      - in
      - 1 each
      - 
-     - shift mode only
+     - shift and capture only
      - scan controls as at the top
    * - ``scan_in[3:0]``
      - in
      - 4
      - ``scan_clk``
-     - shift mode only
+     - shift and capture only
      - bit 0 the ``lane_clk`` chain, bits 3 to 1 the ``core_clk`` chains
    * - ``scan_out[3:0]``
      - out
      - 4
      - ``scan_clk``
-     - shift mode only
+     - shift and capture only
      - chain outputs, low in the RTL
    * - ``fd_mu``
      - in

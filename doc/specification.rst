@@ -29,16 +29,17 @@ and 3.3.2 and chapter 4).
 Clocks and modes
 ================
 
-=============================  ======================  ========  ================  ======
+=============================  ======================  ========  ================  ========
 Clock (constraint name)        Source port             Period    Uncertainty       Mode
                                                                  setup / hold
-=============================  ======================  ========  ================  ======
+=============================  ======================  ========  ================  ========
 ``core_clk``                   ``core_clk``            1.000 ns  30 / 10 ps        func
 ``lane_clk_0`` .. ``_7``       ``lane_clk[7:0]``       1.000 ns  30 / 10 ps        func
 (top), ``lane_clk`` (lane)     (top), ``lane_clk``
 ``hclk``                       ``hclk``                4.000 ns  120 / 10 ps       func
-``scan_clk``                   ``scan_clk``            10.0 ns   30 / 10 ps        shift
-=============================  ======================  ========  ================  ======
+``scan_clk``                   ``scan_clk``            10.0 ns   30 / 10 ps        shift,
+                                                                                   capture
+=============================  ======================  ========  ================  ========
 
 The functional clocks are asynchronous to each other. The lane clocks come from the ADC
 macro with unknown phase. They have the same long-term frequency as ``core_clk`` because
@@ -47,8 +48,10 @@ words either way.
 
 Each level has its own clock multiplexers behind the ``clock_mux`` wrapper. The lane has
 one for ``lane_clk`` and one for ``core_clk``, and the top has one for ``core_clk`` and one
-for ``hclk``. With ``scan_mode`` high every multiplexer selects ``scan_clk``, so shift mode
-runs on a single clock. Timing is closed for setup at SS (0.63 V, 100 C) and for hold at
+for ``hclk``. With ``scan_mode`` high every multiplexer selects ``scan_clk``, so the two test
+modes run on a single clock: shift with ``scan_en`` high, and capture with ``scan_en`` low,
+in which every flop takes its functional input and every path between the functional
+clocks' domains is a path of ``scan_clk``. Timing is closed for setup at SS (0.63 V, 100 C) and for hold at
 SS and FF, with 5% OCV.
 
 

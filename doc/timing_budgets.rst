@@ -139,8 +139,8 @@ At the top, the lane clocks reach only the lanes, and no top path joins them wit
 clock. Their crossings are bounded inside the lane.
 
 
-Scan shift
-==========
+Scan shift and capture
+======================
 
 In shift mode ``scan_mode`` and ``scan_en`` are high and every clock mux passes
 ``scan_clk`` (10 ns), so the mode has one clock. The functional clocks are held low by
@@ -154,6 +154,10 @@ Write the views from the functional constraints with ``scan_clk`` added as a clo
 case analysis on ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` removed, and
 ``scan_clk`` physically exclusive with the functional clocks. Views written for
 functional mode alone leave the ``lane_clk`` chain outputs untimed at the top.
+
+Capture mode differs from shift only in ``scan_en``, which is held low, so every flop takes
+its functional input and every clock gate follows its enable. The same views serve it,
+because they keep the functional arcs of every port against ``scan_clk`` too.
 
 The tester is taken to change inputs 5 ns after the scan clock edge and to strobe outputs
 5 ns before the next one. Every data input therefore has an input delay of 5000 (minimum
