@@ -29,9 +29,16 @@ proc port_tree {port} {
     return $cells
 }
 
-# Repair on the global routes and bring the routes up to date
+# Repair on the global routes, sizing cells up only and at their own threshold voltage
+# Left free, the repair sizes every cell again for area and shrinks the transmit bus, which it
+# cannot buffer, to whatever slack it stops at. The bus's worst port then read from 1.6 to
+# 32.6 ps in sign-off between two layouts that differed only in 37 port buffers.
 global_route -start_incremental
-repair_and_legalize -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent {*}[route_hold_options]
+repair_design
+repair_timing -setup -skip_size_down -skip_vt_swap
+repair_hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent {*}[route_hold_options]
+detailed_placement
+global_connect
 
 # Size the buffers and inverters behind scan_en and scan_mode up to x4
 # Case analysis holds these nets in both modes, so the repairs leave them alone. Sign-off
@@ -55,9 +62,8 @@ global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Repair setup once more where hold padding and the new routes took it below zero
-# The first round ends on sizing all cells together for area, which has left up to 75 ps
-# of setup on the transmit outputs. A second round aims at a small margin.
+# Repair setup once more, with a small margin, where hold padding and the new routes took it
+# below zero
 if {[worst_slack max SS] < 0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin
