@@ -43,3 +43,9 @@ buffers-C1,cottontail_tr,trial,final,27.4,0,6.3,0,0,23763,,flow report; I2 and p
 buffers-C2,cottontail_tr,trial,final,2.7,0,6.1,0,0,23779,,flow report; C1 and M5 straps every 5.4 um; IR 1.27% VDD 1.11% VSS; sign-off setup 1.6 hold 4.9
 buffers-C3,cottontail_tr,trial,global repair,-121.5,,5.5,0,,,,C1 and free sites beside the transmit stages; stopped before detailed routing; dropped
 buffers-C4,cottontail_tr,f5cb0f5,final,38.6,0,6.0,0,0,23853,,flow report; C2 and a kept buffer at every input port; whole design 248989; sign-off setup 32.6 hold 4.8
+paths-C2r,cottontail_tr,trial,final,2.7,0,,0,,23770,,flow report; release placement with f5cb0f5 taken back from the tree stage; sign-off setup 1.6 hold 4.9; repeats C2
+paths-A1,cottontail_tr,trial,final,41.8,0,,0,,23845,,flow report; release flow without the last pass of the global-route setup repair; sign-off setup 28.9 hold 4.5; dropped
+paths-A2,cottontail_tr,trial,final,10.9,0,,0,,23771,,flow report; C2r with A1's change; dropped
+paths-B1,cottontail_tr,1da2b3f,final,45.5,0,,0,,23849,,flow report; global-route setup repair sizes up only at own Vt; sign-off setup 35.9 hold 2.4; kept
+paths-B2,cottontail_tr,trial,final,43.1,0,,0,,23863,,flow report; C2r with B1's change; sign-off setup 33.2 hold 4.3
+capture-1,both,cb0f91b,signoff,,,,,,,,release 1.1 layouts in capture; lane hold 9.3 top hold 4.8 flat hold 4.8 at FF; branch spread 414.0 ps SS; no buffer added
