@@ -45,49 +45,26 @@
     }
   ],
   "bench": {
-    "top": "cottontail_tr_tb",
+    "top": "tr_lane_tb",
     "files": [
-      "rtl/reset_synchronizer.v",
-      "rtl/capture_ram.v",
-      "rtl/trace_ram.v",
-      "rtl/boundary_pipeline.v",
-      "rtl/lane_alignment.v",
-      "rtl/start_control.v",
-      "rtl/error_sum.v",
-      "rtl/loop_filter.v",
-      "rtl/phase_accumulator.v",
-      "rtl/eq_output.v",
-      "rtl/tx_pipeline.v",
-      "rtl/capture_control.v",
-      "rtl/trace_control.v",
-      "rtl/control_registers.v",
-      "rtl/ahb_bridge.v",
-      "rtl/ahb_slave.v",
-      "rtl/cottontail_tr.v",
-      "tb/models/sram_model.v",
-      "tb/models/fakeram_256x64.v",
-      "tb/models/fakeram7_256x32.v",
-      "tb/cottontail_tr_tb.sv"
+      "tb/tr_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=slips",
       "+test=full_scale",
+      "+test=slips",
       "+test=wander",
       "+test=overflow",
       "+test=lane_reset",
       "+test=core_reset",
-      "+test=bridge",
-      "+test=bus_reset",
-      "+test=memory",
-      "+test=registers"
+      "+test=core_reset +seed=2",
+      "+test=run",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

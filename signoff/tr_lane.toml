@@ -76,9 +76,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout, and scan_en low is functional operation"
-
-# Lane bench on the lane's own ports, where the core reset can be one cycle long
-[[extra_bench]]
-top = "tr_lane_tb"
-files = ["tb/tr_lane_tb.sv"]
-plusargs = ["+test=slips", "+test=core_reset", "+test=core_reset +seed=2"]
