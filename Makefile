@@ -98,6 +98,7 @@ signoff-top: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cotton
 bench:
 	tb/run_bench.sh
 
+# The lane bench's runs, those of its entry in designs/tr_lane.json unless LANE_TESTS names others
 bench-lane:
 	BENCHES=lane tb/run_bench.sh
 
@@ -115,7 +116,7 @@ ci:
 
 ci-flow: synth-lane floorplan-lane place-lane check-floorplan-lane
 
-# The top's bench exercises every lane, so coverage and mutants run there over all the RTL
+# Each level's checks run on its own bench: the lane's on tb/tr_lane_tb.sv at the lane's ports
 CI_CHECKS_LANE ?= lock,design,bench
 CI_CHECKS_TOP ?= lock,design,bench,coverage,mutants
 
