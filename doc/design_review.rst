@@ -7,7 +7,11 @@ alone. Each finding below was shown with a concrete failing case, and the specif
 was changed as stated. The first review gave R1 to R11. The changes to the AHB bridge and
 the restart rule were reviewed again and gave S1 to S3. The fixes are part of
 `the specification <specification.rst>`__, and the last column names the sign-off check or the
-bench run (by its ``+test=`` name) that covers each case.
+bench run (by its ``+test=`` name) that covers each case. These are runs of the top
+testbench. The lane's own bench (``tb/tr_lane_tb.sv``, the lane level's sign-off bench) has
+runs of some of the same names at the lane's ports: ``wander`` and ``overflow`` cover R1's
+flags and restart, ``lane_reset`` S3's one-word lane reset, and ``core_reset`` S2's restart
+after a core reset of one cycle or more (``runs/lane_bench.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -371,7 +371,10 @@ Change it only while ``scan_clk``, ``core_clk``, ``hclk`` and all eight ``lane_c
 low, and leave 5 ns, half a ``scan_clk`` period, before the next rising edge of any of them.
 Every clock multiplexer then has both inputs low while it switches, so no clock edge arises
 and the block keeps its state. The testbench switches in this way, with the resets released,
-and checks that samples keep reaching the equalizer and the transmit bus on ``scan_clk``.
+and checks that samples keep reaching the equalizer and the transmit bus on ``scan_clk``. The
+lane's own bench (run ``scan``) switches a lane in the same way, checks every output on
+``scan_clk``, shifts with ``scan_en`` high, and leaves as described below, with both resets
+asserted before ``scan_mode`` falls; traffic then resumes.
 
 The clock multiplexers are plain selectors. If ``scan_mode`` changes while the two inputs of
 one differ, its output makes an edge, or a pulse shorter than a clock phase, that no

@@ -27,7 +27,7 @@ step() {
 step model-selftest python3 -m model.selftest
 step model-cases python3 -m model.generate_cases --check
 
-# Sources, testbench and mutants at both levels
+# Sources and testbench at both levels, each on its own bench; coverage and mutants at the top
 step signoff-lane make ci-signoff-lane
 step signoff-top make ci-signoff-top
 step lane-bench make bench-lane

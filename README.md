@@ -119,21 +119,18 @@ Open and known weaknesses:
   undecided. Mutant 102 (`read_access` also on writes) shows only with `core_clk` slower
   than 2.67 ns, outside the specification, which now states that limit on the clock ratio.
   No bench that keeps to the specification can catch either.
-- One control mutant of the lane survives its sign-off, which passes with 30 of 30 and 19 of
-  20. Mutant 106 (`rtl/tr_lane.v`, line 133) takes `core_reset` away from the reset of
-  `parity_c4`, which then takes the reset value of `parity_c3` one cycle into a core reset.
-  It can only show after a core reset of exactly one `core_clk` cycle that begins while
-  `parity_c3` is 1 (after an odd count of slips since the last core reset), when `parity_c5`, and with
-  it the detector's `early_parity`, keeps the stale value for one cycle. The top's reset
-  synchronizer and pipeline hold every core reset of a lane for at least two cycles, so the
-  top testbench, on which the mutant check runs, cannot reach it. The lane testbench applies
-  such one-cycle resets at the lane's own ports, but it runs as an extra bench, which the
-  release bars leave out of the mutant check. A test that catches it must drive the lane's
-  `core_rst_n` for one cycle after an odd number of slips and compare `err_partial` and the
-  boundary outputs in the cycles that follow, in a bench that the mutant check counts. The
-  testbench is locked in this release, so no such test was added.
-- The lane testbench never runs scan mode, clock wander or a lane reset after the first,
-  and it has not run on netlists. The gate-level check runs the top testbench only.
+- In release 1.1 one control mutant of the lane survived its sign-off, which passed with 30
+  of 30 and 19 of 20: mutant 106 (`rtl/tr_lane.v`, line 133) takes `core_reset` away from the
+  reset of `parity_c4`, which shows only after a core reset of exactly one `core_clk` cycle
+  that begins after an odd count of slips. The top's reset synchronizer and pipeline hold
+  every core reset of a lane for at least two cycles, so the top testbench, then the lane's
+  sign-off bench, could not reach it. Since release 1.1 the lane testbench, which applies
+  such resets at the lane's own ports, is the lane's sign-off bench, and its `core_reset` run
+  catches mutant 106; the lane's mutant check gave 30 of 30 and 20 of 20 (`runs/lane_bench.rst`).
+- The lane testbench now runs the model cases on one lane each, clock wander through a
+  restart, lone lane resets, `ctl_run` started at any fill and scan mode. It compares
+  `err_partial` with its own Gardner sum, since the cases hold no lane partials, and it has
+  not run in the flow's simulator (`runs/lane_bench.rst`).
 - No constraint covers a scan capture cycle (`scan_mode` high, `scan_en` low).
 - `duplicates` finds lines shared between `checks/model_timing.tcl` and
   `checks/flat_timing.tcl`, and between the two levels' abstract scripts. They are left as
@@ -142,16 +139,16 @@ Open and known weaknesses:
 ## Using the repository
 
 The test command is `make ci` (what `.ci/run` calls, about 25 minutes). It runs the model
-self-test, the sign-off checks of the sources, testbench, coverage and mutants of both
-levels, the lane testbench, the four-state reset simulation, the lane's flow through
+self-test, the sign-off checks of the sources and testbench of both levels, with coverage
+and mutants at the top, the lane testbench's runs, the four-state reset simulation, the lane's flow through
 placement with its floorplan and scan check, the equivalence of the placed lane with the
 RTL, and the early sign-off of both levels, and ends with a count of passed and failed
 steps.
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the top and lane testbenches and runs their 12 and 3 tests |
-| `make bench-lane` | the lane testbench alone |
+| `make bench` | builds the top and lane testbenches and runs their 12 and 10 tests |
+| `make bench-lane` | the lane testbench alone, with the runs of its entry in `designs/tr_lane.json` (`LANE_TESTS` names others) |
 | `make bench-simulator` | the same tests of both testbenches in the flow's simulator, which needs no build (see Tools, section Testbench) |
 | `make four-state` | four-state simulation of the reset state |
 | `make place-lane`, `make route-lane`, `make views-lane` | lane placement, routing and hand-off views |
