@@ -111,6 +111,19 @@ that another job was loading. An earlier run of the first four checks on the sam
 (``--out build/signoff/lane_bench_1``) gave the same coverage and mutant figures, with
 2.4 s of bench time and 502 s for mutants.
 
+Outside sign-off:
+
+=====================================================  ===========================================
+Command                                                Result
+=====================================================  ===========================================
+``make bench-lane``, with ``BENCH_JOBS=3``             10 passed, 0 failed; the runs took 600 ms,
+                                                       after a build of almost 15 minutes on the
+                                                       loaded machine
+``BENCHES=lane make bench-simulator``                  10 passed, 0 failed, in 5.3 s in the flow's
+                                                       simulator
+``python3 -m model.generate_cases --check``            every case file up to date, 4.9 s
+=====================================================  ===========================================
+
 For comparison, the three runs of the former lane testbench as the lane's bench
 (``--only design,bench,coverage,mutants --out build/signoff/base``) caught 9 of 30 mutants,
 and its bench check failed because no run toggled ``scan_clk``.
@@ -134,6 +147,8 @@ What failed or was not checked
 * The FIFO model's flag thresholds (a seen fill below 1 or above 10) come from the RTL's
   comments and the crossing reasons in ``signoff/tr_lane.toml``; the interface description
   says only that the flags mark a fill out of range.
-* The lane bench has not run in the flow's simulator (``make bench-simulator``).
+* The runs ``run`` and ``scan`` draw their random values in another order in the flow's
+  simulator than in Verilator, since the lane's word driver and the main process share one
+  generator, so the two simulators run those two with other draws.
 * The lane's coverage and mutants are not in the continuous integration: with bench and
   coverage at 389 s and mutants at 791 s above, they would take the run well past 20 minutes.

@@ -129,8 +129,8 @@ Open and known weaknesses:
   catches mutant 106; the lane's mutant check gave 30 of 30 and 20 of 20 (`runs/lane_bench.rst`).
 - The lane testbench now runs the model cases on one lane each, clock wander through a
   restart, lone lane resets, `ctl_run` started at any fill and scan mode. It compares
-  `err_partial` with its own Gardner sum, since the cases hold no lane partials, and it has
-  not run in the flow's simulator (`runs/lane_bench.rst`).
+  `err_partial` with its own Gardner sum, since the cases hold no lane partials
+  (`runs/lane_bench.rst`). Its ten runs pass in Verilator and in the flow's simulator.
 - No constraint covers a scan capture cycle (`scan_mode` high, `scan_en` low).
 - `duplicates` finds lines shared between `checks/model_timing.tcl` and
   `checks/flat_timing.tcl`, and between the two levels' abstract scripts. They are left as
