@@ -9,7 +9,7 @@ The lane testbench is now the lane's bench (``runs/lane_bench.rst``), and its ow
 layout of release 1.1.
 
 Both figures come from a whole lane sign-off on that layout, the first from release 1.1's
-release run and the second from the record run whose figures commit ``9380dbb`` holds
+release run and the second from the record run whose figures commit ``11ed4b1`` holds
 (``signoff run signoff/tr_lane.toml --record``), followed at the top by ``--only
 power,levels --record`` on the layout of the new repair on the global routes. The release
 run of release 1.2 repeats both.
