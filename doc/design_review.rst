@@ -183,7 +183,7 @@ testbench alone (``runs/mutants_3.rst``).
        buffer at each mux's scan inputs and ``hclk`` aligned to ``core_clk`` in shift; each
        SRAM clocked at least 50 ps ahead of its writers at FF; hold padding on the global
        routes only where the margin is missed. Release 1.0 placed 34,424 cells at the top;
-       release 1.1 places 23,853 (``runs/release_1.1.rst``).
+       release 1.1 placed 23,853 and release 1.2 places 23,858 (``runs/release_1.2.rst``).
      - ``make cell-classes`` (`the cell classes <cell_classes.rst>`__), sign-off slack and
        electrical, ``runs/top_route_3.rst``
    * - P2

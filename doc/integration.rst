@@ -22,9 +22,9 @@ the final layouts.
 The design is described in `the specification <specification.rst>`__ and every port and
 register in `the interface description <interface.rst>`__. This guide covers what you need to
 place, connect, time, power and test the block. A figure that will change with a new layout
-names the run it comes from. They come from the release run of release 1.1, commit
-``1c5ff61`` (``runs/release_1.1.rst``), whose records are ``runs/checks_4.txt`` (the
-project's own checks on its layouts) and ``runs/release_1.1_signoff.txt`` (the sign-off of
+names the run it comes from. They come from the release run of release 1.2, commit
+``90378f6`` (``runs/release_1.2.rst``), whose records are ``runs/checks_5.txt`` (the
+project's own checks on its layouts) and ``runs/release_1.2_signoff.txt`` (the sign-off of
 both levels). Both levels are signed off in that run.
 
 
@@ -33,7 +33,7 @@ Views
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``, where LEVEL is
 ``cottontail_tr`` or ``tr_lane``, and lists each file with its size in
-``build/handoff/README.md``. The files of the release run are listed in ``runs/handoff_2.txt``.
+``build/handoff/README.md``. The files of the release run are listed in ``runs/handoff_3.txt``.
 The three SPEF files of a level are one extraction under each corner's name, because the kit
 has one set of extraction rules. You need the lane's views wherever you read the top's
 netlist, because the top instantiates ``tr_lane`` eight times.
@@ -67,14 +67,14 @@ include the block's clock insertion and pass no RAM.
 
 The lane's abstract and timing models in the hand-off are those that the top was closed
 with. In the release run, the top timed with the lane's models gave the same worst setup
-slack as flat timing of the final layouts in shift, and more elsewhere: +33.3 ps against
-+13.4 ps at SS in functional mode, where the worst flat path lies inside a lane. The worst
-hold slack was +4.8 ps both ways at FF. On one endpoint the largest difference was hold at
-``u_lane1/bnd_par_in`` in shift at SS, 129.6 ps with the models against 200.2 ps flat, and
-the models were at most 43.9 ps optimistic on any endpoint (setup at ``u_lane0/scan_in[0]``
-in shift at SS, with 4,597.1 ps of flat slack) and at most 17.2 ps in functional mode (setup
-at the transmit register ``u_tx_pipeline.middle[201]``, SS). The full table is in
-``runs/handoff_2.txt`` and, after ``make handoff-timing``, in
+slack as flat timing of the final layouts in shift and capture, and more elsewhere: +36.6 ps
+against +13.4 ps at SS in functional mode, where the worst flat path lies inside a lane. The
+worst hold slack was +2.4 ps both ways at FF in every mode. On one endpoint the largest
+difference was hold at ``u_lane1/bnd_par_in`` in shift and capture at SS, 127.6 ps with the
+models against 201.4 ps flat, and the models were at most 50.7 ps optimistic on any endpoint
+(setup at ``u_lane4/scan_in[0]`` in capture at SS, with 4,065.9 ps of flat slack) and at most
+18.4 ps in functional mode (setup at the transmit register ``u_tx_pipeline.middle[291]``,
+SS). The full table is in ``runs/handoff_3.txt`` and, after ``make handoff-timing``, in
 ``build/handoff/model_vs_flat.txt``.
 
 To time the block flat, link the top's netlist over the lane's, read the top's SPEF and then
@@ -127,15 +127,15 @@ Port             Clock in the constraints          Period    Uncertainty     Mod
 
 ``core_clk`` enters on the south edge between lanes 3 and 4 and ``lane_clk[N]`` under lane N.
 The block presents the insertion below, which is the latest clock arrival at a flop with the
-derates of the constraints (release run of commit ``1c5ff61``, ``runs/checks_4.txt``).
+derates of the constraints (release run of commit ``90378f6``, ``runs/checks_5.txt``).
 
 =============================================  ========  ========  ========
 Figure                                         SS        FF        Limit
 =============================================  ========  ========  ========
-``core_clk``, port to the latest flop          521.9 ps  329.0 ps  600 ps
-``core_clk``, port to the lanes' pins          304.0 ps  199.8 ps  370 ps
+``core_clk``, port to the latest flop          522.9 ps  330.0 ps  600 ps
+``core_clk``, port to the lanes' pins          304.9 ps  200.6 ps  370 ps
 ``core_clk``, lane pin to its latest flop      218.2 ps  129.5 ps  230 ps
-``core_clk`` skew over both levels             47.0 ps   34.9 ps   100 ps
+``core_clk`` skew over both levels             49.1 ps   38.4 ps   100 ps
 ``lane_clk``, lane pin to its latest flop,     249.2 ps  144.3 ps  350 ps
 worst of the eight lanes
 =============================================  ========  ========  ========
@@ -232,15 +232,15 @@ In functional mode ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are 
 ``scan_out`` is not timed. The lane's core-side budgets, which share each core cycle between
 the lane and the top, are derived in `the timing budgets <timing_budgets.rst>`__.
 
-The release run of commit ``1c5ff61`` met these budgets in both modes at SS and FF.
+The release run of commit ``90378f6`` met these budgets in every mode at SS and FF.
 
 ================================================  ==========  ===================================
 Figure                                            Value       Source
 ================================================  ==========  ===================================
-top setup slack (SS, functional)                  +32.6 ps    ``runs/release_1.1_signoff.txt``
-top hold slack (FF, functional)                   +4.8 ps     ``runs/release_1.1_signoff.txt``
-flat setup slack over both levels                 +13.4 ps    ``runs/checks_4.txt``
-flat hold slack over both levels                  +4.8 ps     ``runs/checks_4.txt``
+top setup slack (SS, functional)                  +35.9 ps    ``runs/release_1.2_signoff.txt``
+top hold slack (FF, every mode)                   +2.4 ps     ``runs/release_1.2_signoff.txt``
+flat setup slack over both levels                 +13.4 ps    ``runs/checks_5.txt``
+flat hold slack over both levels                  +2.4 ps     ``runs/checks_5.txt``
 ADC window, least setup slack at a capture flop   +349.3 ps   `the capture table <capture_skew.rst>`__
 ADC window, least hold slack at a capture flop    +227.1 ps   `the capture table <capture_skew.rst>`__
 ================================================  ==========  ===================================
@@ -283,14 +283,16 @@ these figures. It runs on the power of the test workload, with each RAM at 3 mW 
 =============================  =====  ======================  =========================================
 Level                          Limit  Drop                    Run
 =============================  =====  ======================  =========================================
-top                            2%     1.30% VDD, 1.12% VSS    release run of commit ``1c5ff61``
-                                                              (``runs/release_1.1.rst``)
-lane                           1%     0.32% VDD, 0.36% VSS    release run of commit ``1c5ff61``
-                                                              (``runs/release_1.1.rst``)
+top                            2%     1.29% VDD, 1.30% VSS    release run of commit ``90378f6``
+                                                              (``runs/release_1.2.rst``)
+lane                           1%     0.34% VDD, 0.37% VSS    release run of commit ``90378f6``
+                                                              (``runs/release_1.2.rst``)
 =============================  =====  ======================  =========================================
 
-In the same workload the block draws 204.0 mW at TT with its lanes and RAMs, of which each lane
-draws 16.3 mW (``runs/release_1.1_signoff.txt``).
+Sign-off gives the block 231.2 mW at TT with its lanes and RAMs, which counts each lane at the
+19.7 mW of the lane bench's workload run, where the lane carries traffic in 90% of the
+cycles. The top's own workload gave each lane 16.3 mW, with traffic in about 57% of its
+cycles (``runs/lane_power_1.rst``). Plan the supply for the higher figure.
 
 
 Scan
@@ -338,7 +340,8 @@ and ``hclk`` domains and the RAMs take one edge through branches that were balan
 within their own clock. Every path between them, the lanes' FIFO crossings and the AHB
 bridge included, is then an ordinary path of ``scan_clk`` and is timed in full. The capture
 constraints (``constraints/*_capture.sdc``) hold no exception between registers, and the
-figures below met without a buffer added for capture. The test tool therefore needs to
+figures below, from the release run of commit ``90378f6``, met without a buffer added for
+capture. The branch skew was measured before any change (``runs/capture_mode_1.rst``). The test tool therefore needs to
 mask no path for timing. It must treat the read data of the thirteen RAMs as unknown
 unless it models them, because the RAMs are outside the chains and their contents are not
 set by a scan load, and it must leave the two reset synchronizers out, which
@@ -347,19 +350,20 @@ set by a scan load, and it must leave the two reset synchronizers out, which
 ==========================================  ===========================  ========================
 Figure                                      Value                        Source
 ==========================================  ===========================  ========================
-chains that shift exactly their length      40 of 40, longest 1648       ``runs/checks_4.txt``
+chains that shift exactly their length      40 of 40, longest 1648       ``runs/checks_5.txt``
                                             flops
-flat shift setup slack, SS and FF           +1961.6 ps, +1533.0 ps       ``runs/checks_4.txt``
-flat shift hold slack, SS and FF            +27.0 ps, +4.8 ps            ``runs/checks_4.txt``
-flat capture setup slack, SS and FF         +1961.6 ps, +1533.0 ps       ``runs/capture_mode_1.rst``
-flat capture hold slack, SS and FF          +27.0 ps, +4.8 ps            ``runs/capture_mode_1.rst``
-lane capture setup and hold, SS             +4726.5 ps, +27.0 ps         ``runs/capture_mode_1.rst``
-lane capture setup and hold, FF             +4844.7 ps, +9.3 ps          ``runs/capture_mode_1.rst``
-top capture setup and hold, SS              +1961.6 ps, +35.6 ps         ``runs/capture_mode_1.rst``
-top capture setup and hold, FF              +1533.0 ps, +4.8 ps          ``runs/capture_mode_1.rst``
-spread of ``scan_clk`` over all branches    414.0 ps, 244.2 ps           ``runs/capture_mode_1.rst``
+flat shift setup slack, SS and FF           +1952.9 ps, +1529.2 ps       ``runs/checks_5.txt``
+flat shift hold slack, SS and FF            +27.0 ps, +2.4 ps            ``runs/checks_5.txt``
+flat capture setup slack, SS and FF         +1952.9 ps, +1529.2 ps       ``runs/checks_5.txt``
+flat capture hold slack, SS and FF          +27.0 ps, +2.4 ps            ``runs/checks_5.txt``
+lane capture setup and hold, SS             +4726.5 ps, +27.0 ps         ``runs/release_1.2.rst``
+lane capture setup and hold, FF             +4844.7 ps, +9.3 ps          ``runs/release_1.2.rst``
+top capture setup and hold, SS              +1952.9 ps, +32.9 ps         ``runs/release_1.2.rst``
+top capture setup and hold, FF              +1529.2 ps, +2.4 ps          ``runs/release_1.2.rst``
+spread of ``scan_clk`` over all branches    411.9 ps, 242.7 ps           ``runs/checks_5.txt``
 in capture, SS and FF
-buffers added for capture                   none                         ``runs/capture_mode_1.rst``
+buffers added for capture, any class or     none                         ``runs/release_1.2.rst``
+net group
 ==========================================  ===========================  ========================
 
 Switching between modes

@@ -49,3 +49,5 @@ paths-A2,cottontail_tr,trial,final,10.9,0,,0,,23771,,flow report; C2r with A1's 
 paths-B1,cottontail_tr,1da2b3f,final,45.5,0,,0,,23849,,flow report; global-route setup repair sizes up only at own Vt; sign-off setup 35.9 hold 2.4; kept
 paths-B2,cottontail_tr,trial,final,43.1,0,,0,,23863,,flow report; C2r with B1's change; sign-off setup 33.2 hold 4.3
 capture-1,both,cb0f91b,signoff,,,,,,,,release 1.1 layouts in capture; lane hold 9.3 top hold 4.8 flat hold 4.8 at FF; branch spread 414.0 ps SS; no buffer added
+release-1.2,tr_lane,90378f6,signoff,13.4,0,9.3,0,0,28142,4725,release run; SIGNOFF PASS with release bars; capture hold 9.3 FF; power 19.67 mW on the lane bench's workload
+release-1.2,cottontail_tr,90378f6,signoff,35.9,0,2.4,0,0,23858,3302,release run; SIGNOFF PASS with release bars; capture hold 2.4 FF; flat setup 13.4 hold 2.4; whole design 248994; power 231.2 mW
