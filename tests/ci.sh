@@ -28,9 +28,9 @@ step model-selftest python3 -m model.selftest
 step model-cases python3 -m model.generate_cases --check
 
 # Sources and testbench at both levels, each on its own bench; coverage and mutants at the top
+# The lane bench check runs the same ten runs as make bench-lane, whose own build takes 15 minutes
 step signoff-lane make ci-signoff-lane
 step signoff-top make ci-signoff-top
-step lane-bench make bench-lane
 step four-state make four-state
 
 # Lane flow through global placement, its equivalence, early sign-off

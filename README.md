@@ -138,9 +138,9 @@ release 1.0's own `make signoff` ran the two side by side (`runs/release_1.0.rst
 
 ## Using the repository
 
-The test command is `make ci` (what `.ci/run` calls, about 25 minutes). It runs the model
+The test command is `make ci` (what `.ci/run` calls, about 20 minutes). It runs the model
 self-test, the sign-off checks of the sources and testbench of both levels, with coverage
-and mutants at the top, the lane testbench's runs, the four-state reset simulation, the lane's flow through
+and mutants at the top (the lane's bench check runs the lane testbench's ten runs), the four-state reset simulation, the lane's flow through
 placement with its floorplan and scan check, the equivalence of the placed lane with the
 RTL, and the early sign-off of both levels, and ends with a count of passed and failed
 steps.
@@ -148,7 +148,7 @@ steps.
 | Command | What it does |
 |---|---|
 | `make bench` | builds the top and lane testbenches and runs their 12 and 10 tests |
-| `make bench-lane` | the lane testbench alone, with the runs of its entry in `designs/tr_lane.json` (`LANE_TESTS` names others) |
+| `make bench-lane` | the lane testbench alone, with the runs of its entry in `designs/tr_lane.json` (`LANE_TESTS` names others); its Verilator build takes about 15 minutes, against about a minute in sign-off's bench check, and the cause was not traced |
 | `make bench-simulator` | the same tests of both testbenches in the flow's simulator, which needs no build (see Tools, section Testbench) |
 | `make four-state` | four-state simulation of the reset state |
 | `make place-lane`, `make route-lane`, `make views-lane` | lane placement, routing and hand-off views |
