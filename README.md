@@ -57,7 +57,7 @@ and the own checks in `runs/checks_5.txt`).
 | Mutants caught, all and control | 85% and 70% | top 29 of 30 and 19 of 20, lane 30 of 30 and 20 of 20 (mutant 106 caught) | sign-off of each level |
 | Gate-level simulation, both netlists of each level | every run | top 12 runs, lane 10 runs | sign-off of each level |
 | Scan shift through every chain | every chain | 4 lane and 40 top chains | own check |
-| DRC with a second draw of windows | no judged marker | lane pass; the top's run had not finished at this commit | `--only drc --seed 2` on the same layouts (`runs/drc_seed_4.txt`) |
+| DRC with a second draw of windows | no judged marker | pass at both levels | `--only drc --seed 2` on the same layouts (`runs/drc_seed_4.txt`) |
 
 Paths through the SRAMs use their typical-only timing views and are estimates. The
 specification re-derives the split of the `core_clk` insertion from the lane's measured tree
