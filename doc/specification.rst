@@ -639,6 +639,13 @@ its via stacks, so the limit is shared as 2% for the top and 1% for a lane. The 
 takes 3 mW for each SRAM, 39 mW for all thirteen. Where the workload's Liberty power of an
 SRAM is lower, the top's sign-off configuration adds the difference.
 
+Power is measured at TT over a window of sustained traffic in each level's own workload
+run, so that the lane and the top are judged on the same basis. The lane's window runs
+from 50 to 340 ns. The lane leaves reset at its 13th word, and its output is compared with
+the model from about 45 ns to 344 ns. The top's window runs from 170 to 460 ns, from just
+after ``eq_valid`` rises at 167 ns to the last compared word at 466 ns. Every lane is out
+of reset and the case's data flows through the whole window at both levels.
+
 
 Scan
 ====

@@ -6,6 +6,12 @@ synth = "build/tr_lane/synth/tr_lane.v"
 def = "build/tr_lane/final/tr_lane.def"
 gds = "build/tr_lane/views/tr_lane.gds"
 
+# Power over sustained traffic in the workload run: the lane is released at its 13th word
+# and compares the case's output from about 45 ns to 344 ns
+[power]
+from_ns = 50
+to_ns = 340
+
 # Modes
 [[mode]]
 name = "func"
