@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Four-state reset check
 set -u
-cd "$(dirname "$0")/.."
+cd "${FOUR_STATE_ROOT:-$(dirname "$0")/..}"
 
 : "${FLOW_HOME:?FLOW_HOME must point at the flow scripts}"
 export FLOW_HOME

@@ -8,6 +8,10 @@ PINNED = taskset -c $(CORES)
 # Synthesis: tools/synth.tcl takes -level, -sdc, -out, -blackbox and -views
 SYNTH = $(PINNED) gatesyn tools/synth.tcl -threads $(THREADS)
 
+# Synthesis of a patched copy of the sources: $(call synth_in,FOLDER) runs the same script
+# from FOLDER, which holds the copy's rtl/, so paths given to it must be absolute
+synth_in = $(PINNED) env -C $(1) gatesyn $(CURDIR)/tools/synth.tcl -threads $(THREADS)
+
 # Place and route: $(call pnr,SCRIPT,LOG) runs one stage in its own session, with the
 # hooks that give the layout scripts this tool's own options
 pnr = PNR_HOOKS=tools/pnr_hooks.tcl $(PINNED) laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1)
