@@ -199,3 +199,106 @@ testbench alone (``runs/mutants_3.rst``).
      - The planned size is 10,700 cells, with the flip-flops counted by module in the
        specification. No function was added or removed.
      - sign-off size check, ``make cell-classes``
+
+Slip counters, release 1.3
+--------------------------
+
+The plan of the ``SLIPS`` register and of the ECO that adds it to the routed top
+(``runs/eco_1.rst``) was reviewed before the patch was written, with the meeting cases, the
+resets, the read through the AHB bridge, scan and the ECO's steps worked cycle by cycle
+against the released RTL and netlist. The address 0x0020 first proposed for the register
+holds ``CAPTURE_PTR``, so ``SLIPS`` sits at 0x0024. Findings E1 to E11 changed the plan
+as stated. The cases that held include a clearing write or a read in the cycle of a slip,
+the stop at 255, a core reset and ``hresetn`` alone, pending transfers across both resets,
+and the chain's polarity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The ``registers`` run probes 0x0024 as an unmapped address and expects ERROR. With
+       the new register the read gets OKAY, so the patched bench would fail on the RTL and
+       on every netlist, and the plan had no test of the counters.
+     - high
+     - The testbench patch moves the probe to 0x0028, adds 0x003C, and adds the
+       register's tests at the AHB port.
+     - ECO bench runs ``registers`` and ``slips``, coverage and mutants of the ECO level
+   * - E2
+     - The slave's read-only test is ``index >= 6``, which covers index 9. Widening only
+       the register space gives an OKAY read and an ERROR write at 0x0024, so the counts
+       could never be cleared.
+     - medium
+     - The patch bounds the read-only range to indices 6 to 8.
+     - ECO bench run ``registers``
+   * - E3
+     - The cones of the slave's ``state``, ``hreadyout`` and ``hresp`` read outputs of the
+       kept synchronizer module ``u_ahb_slave.u_sync``, which are none of register, port
+       or macro pin. Joined by net name they would attach to whatever net carries that
+       name after a new synthesis.
+     - medium
+     - Outputs of kept modules are cone inputs of their own kind, joined through the
+       cell that drives them inside the module.
+     - sign-off equivalence of the ECO level
+   * - E4
+     - The plan repaired on estimated wires, routed, and timed nothing after routing. The
+       new scan links are timed only in shift, and leaving the drivers of touched nets
+       free lets the repair resize start cells.
+     - medium
+     - The route stage extracts the routed wires, times every mode at SS and FF, and
+       repairs the touched nets again with every start cell marked don't-touch.
+     - sign-off slack of the ECO level, ``cells_moved`` goal
+   * - E5
+     - The cone of ``result_data[15:0]`` holds the whole read multiplexer with the
+       SRAMs' read data, 406 gates, and sweeping the old one removes about 1,200 placed
+       cells, most of them hold buffers. Cells inside a new cone connect only to other
+       new cells, so a centroid of their pins is undefined at first.
+     - medium
+     - The cones are brought in whole, as the ECO procedure asks, and the removed cells
+       are listed under the frozen table's exceptions. New cells are placed in passes,
+       each at the centroid of the pins already placed, and the repair of the touched
+       nets restores the hold padding. The estimate is written in the ECO's record.
+     - ``cells_added`` goal, sign-off slack of the ECO level
+   * - E6
+     - The plan named the accumulator ``u_loop_accumulator``, which does not exist.
+     - low
+     - The accumulator is ``u_accumulator``.
+     - none needed
+   * - E7
+     - The nearest leaf of the tree to the registers drives only the control registers'
+       clock gate, four leaves drive the lanes' pins, and the nearest leaf with flops
+       would grow from 36 to 52 sinks, above the tree's largest leaf of 48.
+     - low
+     - New flops hang only on leaves whose sinks are all flops, spread over several
+       leaves, each kept at or below the tree's largest fanout.
+     - sign-off clocks and slack of the ECO level, the project's clock check
+   * - E8
+     - A chain insertion after a synchronizer's first stage would give it a second load
+       and fail the crossing check.
+     - low
+     - The insertion point is never a synchronizer's first stage.
+     - sign-off crossings, the project's scan shift check
+   * - E9
+     - Joined at the port, the slave's new cone would hang 300 um of wire on
+       ``haddr[5]`` behind the port's own buffer.
+     - low
+     - Ports are joined at the output of their buffer.
+     - sign-off electrical check of the ECO level
+   * - E10
+     - "Gates left without a load" also describes every tap cell and the full adders
+       whose carry output is unused.
+     - low
+     - The sweep removes only cells of the old cones, and only when none of their outputs
+       has a load.
+     - the ECO's record of removed cells
+   * - E11
+     - The interface description had no row for a slip in each of two consecutive cycles,
+       or for the register itself.
+     - low
+     - The register, its timing and its meeting cases are in the interface description.
+     - ECO bench run ``slips``
