@@ -456,6 +456,26 @@ before the transfer completes. The reset values below are set by a core reset.
      - RO
      - 0
      - [7:0] RAM address of the first entry of the last capture
+   * - 0x0024
+     - ``SLIPS``
+     - RW
+     - 0
+     - [7:0] skips and [15:8] stuffs issued by the accumulator since the last write to
+       this register, each stopping at 255. A write of any value clears both counts.
+       Added in release 1.3.
+
+``SLIPS`` counts the slips that the accumulator issues, one for each cycle in which
+``eq_skip`` or ``eq_stuff`` will later be high, so that bring-up software can read how
+often the loop has slipped since it last looked. The counts are in the core domain. A core
+reset clears them, and ``hresetn`` alone leaves them as they are.
+
+The core side performs every register access in two consecutive ``core_clk`` cycles,
+after the request has crossed from the bus side. A read of ``SLIPS`` returns the counts
+of every slip issued up to and including the first of the two cycles. A write clears the
+counts at the end of that same first cycle, and a slip issued in it is counted after the
+clear, so that the count of its direction reads 1 afterwards. Slips issued before that
+cycle are lost with the clear, so software that reads ``SLIPS`` and then writes it loses
+the slips issued between the two accesses.
 
 The gains act as p = kp_en ? sat16(e >>> kp_shift) : 0 on the error sum e, and the
 integrator adds ki_en ? e >>> ki_shift : 0 in every update. After reset both gains are off
@@ -553,6 +573,13 @@ Meeting requests
        the trace
    * - ``FLAGS`` clear in the cycle a lane raises the same flag
      - the flag stays set
+   * - ``SLIPS`` write in the cycle in which the accumulator issues a slip
+     - both counts are cleared and that slip is counted, so its direction reads 1 and
+       the other 0. The same holds for a count that stood at 255. (Added in release 1.3.)
+   * - slip while a count stands at 255
+     - the count stays at 255 until a write or a core reset
+   * - ``SLIPS`` read in the cycle in which the accumulator issues a slip
+     - the read includes that slip
    * - read of ``STATUS``, ``FREQ`` or ``PHASE`` while they change
      - the value of one core cycle, the cycle in which the core side performs the read
    * - ``core_rst_n`` asserted while a transfer is pending

@@ -445,6 +445,29 @@ edges. With three core periods longer than two bus periods (a core period above 
 the 4 ns ``hclk``), the core can take the refused transfer in place of the dropped one.
 
 
+Slip counters
+=============
+
+Added in release 1.3. The ``SLIPS`` register (0x0024) counts the skips and stuffs that the
+accumulator issues, so that bring-up software can read how often the loop has slipped since
+it last looked. Two 8-bit counters in ``control_registers`` take the accumulator's
+``skip`` and ``stuff`` registers, which are high for one core cycle for each slip and never
+high together. They run on the free-running ``core_clk``, since behind the control
+registers' clock gate they would miss slips. Each count stops at 255.
+
+The core side performs an AHB access in two consecutive cycles, ``access_valid`` and then
+``access_second``. A read returns the counts at the end of the first cycle, so it includes
+every slip issued up to and including that cycle. A write of any value clears both counts at
+the end of the first cycle, and a slip issued in that same cycle is counted after the
+clear, so its direction reads 1. A core reset clears the counts, and ``hresetn`` alone
+leaves them as they are. The register is specified with its meeting cases in
+`the interface description <interface.rst>`__.
+
+The counters were added to the routed top of release 1.2 as a functional ECO. Their 16
+flops are scan flops on the top's ``core_clk`` chain of scan port bit 35, which grows from
+575 to 591 flops, and the top's flip-flops grow from 4,096 to 4,112.
+
+
 Capture and trace
 =================
 
@@ -667,6 +690,11 @@ Top scan port bits  Level               Chain
 38 to 32            top                 seven ``core_clk`` chains
 39                  top                 ``hclk`` chain
 ==================  ==================  ================================
+
+A lane's ``lane_clk`` chain holds 1,648 flops and its ``core_clk`` chains 1,162, 1,156 and
+1,156. The top's own ``core_clk`` chains on bits 32 to 38 hold 574, 575, 574, 591, 575, 575
+and 576 flops and its ``hclk`` chain 74. Bit 35 holds 16 more flops than in release 1.2,
+the slip counters of the ECO of release 1.3.
 
 The lane's own ``scan_in[0]`` and ``scan_out[0]`` carry its ``lane_clk`` chain and bits 3
 to 1 its ``core_clk`` chains.
