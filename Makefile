@@ -34,8 +34,12 @@ TOP_DIR := $(BUILD)/cottontail_tr
 TOP_SDC ?= constraints/cottontail_tr_func.sdc
 TOP_NETLIST := $(TOP_DIR)/synth/cottontail_tr.v
 
+# Pictures and the ADC pin table are drawn from the ECO top of release 1.3
+DOC_TOP_DEF ?= $(BUILD)/cottontail_tr_eco/final/cottontail_tr.def
+
 include flow/tr_lane.mk
 -include flow/cottontail_tr.mk
+include flow/cottontail_tr_eco.mk
 include checks/checks.mk
 include flow/handoff.mk
 
@@ -48,37 +52,51 @@ $(TOP_NETLIST): $(call content,$(RTL) $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/vie
 	$(SYNTH) -level cottontail_tr -sdc $(TOP_SDC) -blackbox tr_lane \
 		-views $(LANE_DIR)/views/tr_lane_SS.lib -out $(@D) 2>&1 | tee $(@D)/synth.log
 
-# Whole sign-off of both levels from a clean checkout, then the project's own checks.
-# Both levels are built first. The lane's whole sign-off then runs, and the top's only after
-# it has passed, since the top's run takes the lane's verdict and power when it starts. Each
-# run gets every worker that the machine gives this make (SIGNOFF_JOBS, by default the
-# processors that nproc counts) and keeps its log in build/logs/. The sign-off command is
-# called straight rather than through a second make, which would race on the content stamps.
-# Every step after the build runs even when an earlier one fails, except the top's sign-off,
-# which fails at once when the lane's has not passed; the target fails at the end.
+# Whole sign-off of the lane, the base top and the ECO top from a clean checkout, then the
+# project's own checks on the ECO top. Every level is built first. The lane's whole sign-off
+# then runs with every worker that the machine gives this make (SIGNOFF_JOBS, by default the
+# processors that nproc counts). The two tops take the lane's verdict and power when they
+# start, so they run only after it has passed, side by side with half the workers each.
+# Each run keeps its log in build/logs/. The sign-off command is called straight rather than
+# through a second make, which would race on the content stamps. Every step after the build
+# runs even when an earlier one fails, except the tops' sign-off, which fails at once when
+# the lane's has not passed; the target fails at the end.
 SIGNOFF_JOBS ?= $(shell nproc)
+SIGNOFF_TOP_JOBS = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
+SIGNOFF_TOPS = cottontail_tr cottontail_tr_eco
 
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-lane signoff-top signoff-eco
 signoff:
 	@mkdir -p $(BUILD)/logs
 	@failed=""; \
 	echo "== build"; \
-	$(MAKE) --no-print-directory $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cottontail_tr.gds || failed=" build"; \
-	lane=1; \
-	for level in tr_lane cottontail_tr; do \
-		echo "== sign-off of $$level with $(SIGNOFF_JOBS) workers, from $$(date -u '+%F %T') UTC, log in $(BUILD)/logs/signoff_$$level.log"; \
-		if [ $$level = cottontail_tr ] && [ $$lane != 0 ]; then \
-			echo "FAIL: the top's sign-off is not run, since the lane's sign-off did not pass" \
+	$(MAKE) --no-print-directory $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cottontail_tr.gds \
+		$(ECO_SOURCE)/design.json $(ECO_TOP_DIR)/views/cottontail_tr.gds || failed=" build"; \
+	echo "== sign-off of tr_lane with $(SIGNOFF_JOBS) workers, from $$(date -u '+%F %T') UTC, log in $(BUILD)/logs/signoff_tr_lane.log"; \
+	lane=0; \
+	$(SIGNOFF) run signoff/tr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) 2>&1 \
+		| tee $(BUILD)/logs/signoff_tr_lane.log || lane=1; \
+	echo "== sign-off of tr_lane ended $$(date -u '+%F %T') UTC, exit status $$lane"; \
+	[ $$lane = 0 ] || failed="$$failed signoff-tr_lane"; \
+	for level in $(SIGNOFF_TOPS); do \
+		rm -f $(BUILD)/logs/signoff_$$level.status; \
+		if [ $$lane != 0 ]; then \
+			echo "FAIL: the sign-off of $$level is not run, since the lane's sign-off did not pass" \
 				| tee $(BUILD)/logs/signoff_$$level.log; \
 			failed="$$failed signoff-$$level"; \
 			continue; \
 		fi; \
-		status=0; \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) 2>&1 \
-			| tee $(BUILD)/logs/signoff_$$level.log || status=1; \
-		echo "== sign-off of $$level ended $$(date -u '+%F %T') UTC, exit status $$status"; \
+		echo "== sign-off of $$level with $(SIGNOFF_TOP_JOBS) workers, from $$(date -u '+%F %T') UTC, log in $(BUILD)/logs/signoff_$$level.log"; \
+		( $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_OPTIONS) > $(BUILD)/logs/signoff_$$level.log 2>&1; \
+			echo $$? > $(BUILD)/logs/signoff_$$level.status ) & \
+	done; \
+	wait; \
+	for level in $(SIGNOFF_TOPS); do \
+		[ -f $(BUILD)/logs/signoff_$$level.status ] || continue; \
+		status=$$(cat $(BUILD)/logs/signoff_$$level.status); \
+		grep -E '^(signoff [0-9]|PASS|FAIL|N/A|ERROR|SIGNOFF|figures:)' $(BUILD)/logs/signoff_$$level.log || true; \
+		echo "== sign-off of $$level ended $$(date -u -r $(BUILD)/logs/signoff_$$level.status '+%F %T') UTC, exit status $$status"; \
 		[ $$status = 0 ] || failed="$$failed signoff-$$level"; \
-		[ $$level != tr_lane ] || lane=$$status; \
 	done; \
 	echo "== checks"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
@@ -92,6 +110,9 @@ signoff-lane: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds
 
 signoff-top: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cottontail_tr.gds
 	$(SIGNOFF) run signoff/cottontail_tr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
+
+signoff-eco: $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(ECO_SOURCE)/design.json $(ECO_TOP_DIR)/views/cottontail_tr.gds
+	$(SIGNOFF) run signoff/cottontail_tr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # Testbench, and the four-state check of the reset state
 .PHONY: bench bench-lane bench-simulator four-state
@@ -110,7 +131,7 @@ four-state:
 	$(FOUR_STATE)
 
 # Continuous integration
-.PHONY: ci ci-flow ci-signoff-lane ci-signoff-top ci-early
+.PHONY: ci ci-flow ci-signoff-lane ci-signoff-top ci-signoff-eco ci-early
 ci:
 	tests/ci.sh
 
@@ -119,12 +140,16 @@ ci-flow: synth-lane floorplan-lane place-lane check-floorplan-lane
 # Each level's checks run on its own bench: the lane's on tb/tr_lane_tb.sv at the lane's ports
 CI_CHECKS_LANE ?= lock,design,bench
 CI_CHECKS_TOP ?= lock,design,bench,coverage,mutants
+CI_CHECKS_ECO ?= lock,design,bench
 
 ci-signoff-lane:
 	$(SIGNOFF) run signoff/tr_lane.toml --only $(CI_CHECKS_LANE) --out $(BUILD)/signoff/ci_tr_lane
 
 ci-signoff-top:
 	$(SIGNOFF) run signoff/cottontail_tr.toml --only $(CI_CHECKS_TOP) --out $(BUILD)/signoff/ci_cottontail_tr
+
+ci-signoff-eco: $(ECO_SOURCE)/design.json
+	$(SIGNOFF) run signoff/cottontail_tr_eco.toml --only $(CI_CHECKS_ECO) --out $(BUILD)/signoff/ci_cottontail_tr_eco
 
 ci-early: $(LANE_DIR)/place/tr_lane.odb $(LANE_VIEWS) $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/tr_lane.toml --early $(LANE_DIR)/place/tr_lane.def

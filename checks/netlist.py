@@ -209,3 +209,19 @@ def flat_cell_counts(modules, top, counts=None, factor=1):
         else:
             counts[instance.cell] = counts.get(instance.cell, 0) + factor
     return counts
+
+
+class Aliases:
+    """Nets joined by assign statements, each found by its representative."""
+
+    def __init__(self, pairs):
+        self.parent = {}
+        for left, right in pairs:
+            self.parent[self.find(left)] = self.find(right)
+
+    def find(self, net):
+        root = net
+        while self.parent.get(root, root) != root:
+            root = self.parent[root]
+        self.parent[net] = root
+        return root

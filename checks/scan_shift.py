@@ -22,20 +22,6 @@ FLAVOURS = ("L", "SL")
 
 # Follow nets through a module
 
-class Aliases:
-    def __init__(self, pairs):
-        self.parent = {}
-        for left, right in pairs:
-            self.parent[self.find(left)] = self.find(right)
-
-    def find(self, net):
-        root = net
-        while self.parent.get(root, root) != root:
-            root = self.parent[root]
-        self.parent[net] = root
-        return root
-
-
 def index_loads(module, aliases, blocks):
     """Instance pins on each net, for the cells and blocks that a chain passes."""
     loads = {}
@@ -80,7 +66,7 @@ def next_stops(net, module, aliases, loads, outputs):
 def trace_chains(modules, level, block_chains):
     """Length and inversions of every chain from scan_in to scan_out, read from the netlist."""
     module = modules[level]
-    aliases = Aliases(module.assigns)
+    aliases = netlist.Aliases(module.assigns)
     loads, drivers = index_loads(module, aliases, block_chains)
     outputs = {aliases.find(bit): int(re.search(r"\[(\d+)\]", bit).group(1)) for bit in module.bits("scan_out")}
     chains = {}

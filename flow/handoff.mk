@@ -56,45 +56,48 @@ $(HANDOFF_LANE)/tr_lane_%.sdc: $(call content,$(LANE_DIR)/final/tr_lane.odb $(fo
 	$(show_view)
 
 # Top abstract, and a model of each corner in a session of its own
-HANDOFF_TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC)
+# The top's views come from the ECO top of release 1.3. HANDOFF_TOP_SOURCE=build/cottontail_tr
+# builds release 1.2's views from the base top.
+HANDOFF_TOP_SOURCE ?= $(ECO_TOP_DIR)
+HANDOFF_TOP_ENV = TOP_DIR=$(HANDOFF_TOP_SOURCE) TOP_SDC=$(TOP_SDC)
 
-$(HANDOFF_TOP)/cottontail_tr.lef: $(call content,$(TOP_DIR)/final/cottontail_tr.odb $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/design.tcl)
-	@mkdir -p $(@D) $(TOP_DIR)/logs
-	$(HANDOFF_TOP_ENV) VIEW=lef VIEWS_DIR=$(@D) $(call pnr,$(TOP_FLOW)/abstract.tcl,$(TOP_DIR)/logs/views_lef.log)
+$(HANDOFF_TOP)/cottontail_tr.lef: $(call content,$(HANDOFF_TOP_SOURCE)/final/cottontail_tr.odb $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/design.tcl)
+	@mkdir -p $(@D) $(HANDOFF_TOP_SOURCE)/logs
+	$(HANDOFF_TOP_ENV) VIEW=lef VIEWS_DIR=$(@D) $(call pnr,$(TOP_FLOW)/abstract.tcl,$(HANDOFF_TOP_SOURCE)/logs/views_lef.log)
 	$(show_view)
 
-$(HANDOFF_TOP)/cottontail_tr_%.lib: $(call content,$(TOP_DIR)/final/cottontail_tr.odb $(TOP_SDC) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/design.tcl flow/timing_model.tcl \
+$(HANDOFF_TOP)/cottontail_tr_%.lib: $(call content,$(HANDOFF_TOP_SOURCE)/final/cottontail_tr.odb $(TOP_SDC) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/design.tcl flow/timing_model.tcl \
 		$(foreach corner,$(HANDOFF_CORNERS),$(TOP_LANE_VIEWS)/tr_lane_$(corner).lib))
-	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@mkdir -p $(@D) $(HANDOFF_TOP_SOURCE)/logs
 	$(HANDOFF_TOP_ENV) LANE_LIB=$(TOP_LANE_VIEWS)/tr_lane_$*.lib VIEW=$* VIEWS_DIR=$(@D) \
-		$(call pnr,$(TOP_FLOW)/abstract.tcl,$(TOP_DIR)/logs/views_$*.log)
+		$(call pnr,$(TOP_FLOW)/abstract.tcl,$(HANDOFF_TOP_SOURCE)/logs/views_$*.log)
 	$(show_view)
 
-$(HANDOFF_TOP)/cottontail_tr.v: $(call content,$(TOP_DIR)/final/cottontail_tr.odb)
+$(HANDOFF_TOP)/cottontail_tr.v: $(call content,$(HANDOFF_TOP_SOURCE)/final/cottontail_tr.odb)
 	@mkdir -p $(@D)
-	cp $(TOP_DIR)/final/cottontail_tr.v $@
+	cp $(HANDOFF_TOP_SOURCE)/final/cottontail_tr.v $@
 	$(show_view)
 
-$(HANDOFF_TOP)/cottontail_tr_%.spef: $(call content,$(TOP_DIR)/final/cottontail_tr.odb)
+$(HANDOFF_TOP)/cottontail_tr_%.spef: $(call content,$(HANDOFF_TOP_SOURCE)/final/cottontail_tr.odb)
 	@mkdir -p $(@D)
-	cp $(TOP_DIR)/final/cottontail_tr.spef $@
+	cp $(HANDOFF_TOP_SOURCE)/final/cottontail_tr.spef $@
 	$(show_view)
 
-$(HANDOFF_TOP)/cottontail_tr_%.sdc: $(call content,$(TOP_DIR)/final/cottontail_tr.odb $(foreach mode,$(HANDOFF_MODES),constraints/cottontail_tr_$(mode).sdc) \
+$(HANDOFF_TOP)/cottontail_tr_%.sdc: $(call content,$(HANDOFF_TOP_SOURCE)/final/cottontail_tr.odb $(foreach mode,$(HANDOFF_MODES),constraints/cottontail_tr_$(mode).sdc) \
 		$(TOP_STAGE_SCRIPTS) $(HANDOFF_FLOW)/constraints.tcl)
-	@mkdir -p $(@D) $(TOP_DIR)/logs
-	$(TOP_STAGE_ENV) LEVEL=cottontail_tr MODE_SDC=constraints/cottontail_tr_$*.sdc OUT=$@ \
-		$(call pnr,$(HANDOFF_FLOW)/constraints.tcl,$(TOP_DIR)/logs/handoff_$*.log)
+	@mkdir -p $(@D) $(HANDOFF_TOP_SOURCE)/logs
+	$(TOP_STAGE_ENV) TOP_DIR=$(HANDOFF_TOP_SOURCE) LEVEL=cottontail_tr MODE_SDC=constraints/cottontail_tr_$*.sdc OUT=$@ \
+		$(call pnr,$(HANDOFF_FLOW)/constraints.tcl,$(HANDOFF_TOP_SOURCE)/logs/handoff_$*.log)
 	$(show_view)
 
 # GDS with the lanes merged, and the black box for the chip netlist
-$(HANDOFF_TOP)/cottontail_tr.gds: $(call content,$(TOP_DIR)/views/cottontail_tr.gds)
+$(HANDOFF_TOP)/cottontail_tr.gds: $(call content,$(HANDOFF_TOP_SOURCE)/views/cottontail_tr.gds)
 	@mkdir -p $(@D)
-	cp $(TOP_DIR)/views/cottontail_tr.gds $@
+	cp $(HANDOFF_TOP_SOURCE)/views/cottontail_tr.gds $@
 	$(show_view)
 
-$(HANDOFF_TOP)/cottontail_tr_blackbox.v: $(call content,$(TOP_DIR)/final/cottontail_tr.odb $(HANDOFF_FLOW)/blackbox.py) $(HANDOFF_TOP)/cottontail_tr.lef
-	$(PYTHON) $(HANDOFF_FLOW)/blackbox.py --top cottontail_tr --netlist $(TOP_DIR)/final/cottontail_tr.v \
+$(HANDOFF_TOP)/cottontail_tr_blackbox.v: $(call content,$(HANDOFF_TOP_SOURCE)/final/cottontail_tr.odb $(HANDOFF_FLOW)/blackbox.py) $(HANDOFF_TOP)/cottontail_tr.lef
+	$(PYTHON) $(HANDOFF_FLOW)/blackbox.py --top cottontail_tr --netlist $(HANDOFF_TOP_SOURCE)/final/cottontail_tr.v \
 		--lef $(HANDOFF_TOP)/cottontail_tr.lef --out $@
 	$(show_view)
 
@@ -102,8 +105,8 @@ $(HANDOFF_TOP)/cottontail_tr_blackbox.v: $(call content,$(TOP_DIR)/final/cottont
 # corners of the flat check, whose sessions must be there
 handoff-timing: $(call content,$(foreach corner,$(CHECK_CORNERS),$(TOP_LANE_VIEWS)/tr_lane_$(corner).lib))
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) checks/model_vs_flat.py --top cottontail_tr --top-netlist $(BUILD)/signoff/cottontail_tr/layout/final.v \
-		--top-spef '$(BUILD)/signoff/cottontail_tr/parasitics/{corner}.spef' --model '$(TOP_LANE_VIEWS)/tr_lane_{corner}.lib' \
+	$(PYTHON) checks/model_vs_flat.py --top cottontail_tr --top-netlist $(BUILD)/signoff/$(CHECK_TOP)/layout/final.v \
+		--top-spef '$(BUILD)/signoff/$(CHECK_TOP)/parasitics/{corner}.spef' --model '$(TOP_LANE_VIEWS)/tr_lane_{corner}.lib' \
 		--sdc func=constraints/cottontail_tr_func.sdc --sdc shift=constraints/cottontail_tr_shift.sdc \
 		--sdc capture=constraints/cottontail_tr_capture.sdc \
 		$(addprefix --corner ,$(CHECK_CORNERS)) --timer '$(STA)' --flat $(CHECKS_DIR)/flat \

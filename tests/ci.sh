@@ -27,10 +27,12 @@ step() {
 step model-selftest python3 -m model.selftest
 step model-cases python3 -m model.generate_cases --check
 
-# Sources and testbench at both levels, each on its own bench; coverage and mutants at the top
+# Sources and testbench at both levels and of the ECO top, each on its own bench; coverage and
+# mutants at the base top
 # The lane bench check runs the same ten runs as make bench-lane, whose own build takes 15 minutes
 step signoff-lane make ci-signoff-lane
 step signoff-top make ci-signoff-top
+step signoff-eco make ci-signoff-eco
 step four-state make four-state
 
 # Lane flow through global placement, its equivalence, early sign-off
