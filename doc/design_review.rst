@@ -228,7 +228,8 @@ and the chain's polarity.
      - high
      - The testbench patch moves the probe to 0x0028, adds 0x003C, and adds the
        register's tests at the AHB port.
-     - ECO bench runs ``registers`` and ``slips``, coverage and mutants of the ECO level
+     - ECO bench runs ``registers``, ``slips`` and ``core_reset``, coverage and mutants of
+       the ECO level
    * - E2
      - The slave's read-only test is ``index >= 6``, which covers index 9. Widening only
        the register space gives an OKAY read and an ERROR write at 0x0024, so the counts
@@ -301,4 +302,5 @@ and the chain's polarity.
        or for the register itself.
      - low
      - The register, its timing and its meeting cases are in the interface description.
-     - ECO bench run ``slips``
+       The logic counts both slips.
+     - ECO bench run ``slips`` (its case has slips in consecutive cycles)

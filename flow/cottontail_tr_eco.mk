@@ -26,7 +26,9 @@ $(ECO_SOURCE)/design.json: $(call content,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_FLO
 	$(PYTHON) $(ECO_FLOW)/source.py --design $@ --source $(ECO_SOURCE)
 
 # Synthesize the patched RTL with the top's script and constraints
-$(ECO_NETLIST): $(call content,$(ECO_SOURCE)/design.json $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/views/tr_lane_SS.lib)
+# The copy is made again whenever a patch changes, and synthesis runs again with it, but
+# only a changed netlist redoes the layout stages
+$(ECO_NETLIST): $(ECO_SOURCE)/design.json $(call content,$(RTL) $(ECO_PATCHES) $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/views/tr_lane_SS.lib)
 	@mkdir -p $(@D)
 	$(call synth_in,$(ECO_SOURCE)) -level cottontail_tr -sdc $(abspath $(TOP_SDC)) -blackbox tr_lane \
 		-views $(abspath $(LANE_DIR)/views/tr_lane_SS.lib) -out $(abspath $(@D)) 2>&1 | tee $(@D)/synth.log

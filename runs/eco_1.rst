@@ -127,3 +127,74 @@ therefore 1,300 added cells, and the ECO level's goal allows 2,600.
 This estimate was written after the ECO stage's first runs during development, which had
 counted 894 and 933 added cells. It rests on the counts above, which were known before
 those runs, but it was not written down before them.
+
+Run
+---
+
+The ECO stages ran in ``make`` at 8 threads (``THREADS=8``) on the base top that the release
+build of release 1.2 had made, whose final DEF ``make`` rebuilds byte for byte. The patched
+RTL synthesizes to the same netlist at 4 and at 8 threads, and a second run of both stages
+at 8 threads gave the same final DEF (SHA-256 ``4cbd30f9...``). The sign-off figures are
+from ``signoff run signoff/cottontail_tr_eco.toml`` with every check but the testbench
+checks, DRC and LVS on that layout.
+
+Cone inputs: 400 macro pins, 120 registers, 23 port buffers and 3 outputs of the kept
+synchronizer module. The new chain link runs from ``u_loop_filter.freq_err[0]`` through the
+16 counter flops to ``u_loop_filter.freq_err[14]``, and chain 35 now holds 591 flops. The
+new flops hang on the ungated leaves ``clknet_leaf_64``, ``99``, ``101`` and ``102``.
+
+=================================  ==========
+Figure                             ECO
+=================================  ==========
+cells added, in the cones          550 (534 gates and 16 flops)
+cells added by repair, edit stage  17
+cells added by repair, routing     366
+cells added, sign-off              933
+cells removed, sign-off            1,130 (the old cones, most of them buffers)
+start cells resized or moved       0 and 0 (sign-off ``cells_resized``, ``cells_moved``)
+resizes of new cells by repair     344
+nets touched by the ECO            1,668
+nets rerouted, sign-off            3,396
+router and antenna violations      0 and 0
+edit stage, routing stage          42.4 s and 115.7 s (with 10.7 s of cone tracing)
+=================================  ==========
+
+The router moved wires of about 1,700 nets that the ECO did not touch, as it does around
+any rerouted net. The frozen check keeps M8 and M9, which carry only the supply straps,
+and those stayed as they were.
+
+Slack, worst of every mode, in ps:
+
+=========================  ==========  =========  ==========  =========
+Run                        Setup SS    Setup FF   Hold SS     Hold FF
+=========================  ==========  =========  ==========  =========
+base, flow's own timing    +45.5       +176.8     +37.6       +7.1
+ECO, after the edit        -2.5        +173.3     +37.6       +7.1
+ECO, global routes         -69.9       +144.6     +37.6       +7.1
+ECO, routed and repaired   +45.8       +177.6     +38.0       +7.4
+base, sign-off             +35.9                              +2.4
+ECO, sign-off              +37.6       +182.8     +33.7       +2.8
+=========================  ==========  =========  ==========  =========
+
+The flow's timing is that of the stages' own sessions on estimated or extracted wires.
+Sign-off's worst hold in both tops is the ``u_error_sum`` scan link of
+``runs/hold_link_1.rst``, which the ECO does not touch. The read multiplexer first read
+-99 ps on placement estimates and -118 ps after routing, because the old cones took the
+released layout's long-wire buffers with them. The route stage therefore repairs on the
+global routes and again on the extracted wires before it fills.
+
+Power on the top's window, at TT, from the sign-off power check with each lane at 20.59 mW:
+
+==========  =========  =========  =========  =========  =========
+Top         Internal   Switching  Leakage    Clock      Total
+==========  =========  =========  =========  =========  =========
+base        47.430     24.414     1.722      3.269      240.68
+ECO         47.453     24.498     1.729      3.277      240.80
+==========  =========  =========  =========  =========  =========
+
+The internal, switching, leakage and clock columns are the top's own cells and SRAMs, and
+the totals add the eight lanes. The ECO adds 0.12 mW (0.05%), inside the goal of 1%.
+
+The equivalence check proved the ECO's final netlist equal to the resynthesized patched
+RTL (``equiv``). The check against the patched RTL (``rtl``) passed with 18 of its 16,222
+compare points, in the error sum, resting on 20,000 random cycles. The frozen check passed with no start cell moved or resized.

@@ -9,11 +9,24 @@ cottontail_tr,exceptions,21
 cottontail_tr,hold_slack_ns,0.002355
 cottontail_tr,max_delays_ns,1
 cottontail_tr,period_ns,1
-cottontail_tr,power_mw,231.222
+cottontail_tr,power_mw,240.681
 cottontail_tr,setup_slack_ns,0.035853
 cottontail_tr,synth_cells,10844
 cottontail_tr,timed_endpoints,36116
 cottontail_tr,wire_length_um,1.38875e+06
+cottontail_tr_eco,cell_area_um2,3302.52
+cottontail_tr_eco,core_area_um2,173756
+cottontail_tr_eco,die_area_um2,185049
+cottontail_tr_eco,excepted_endpoints,206
+cottontail_tr_eco,exceptions,21
+cottontail_tr_eco,hold_slack_ns,0.002758
+cottontail_tr_eco,max_delays_ns,1
+cottontail_tr_eco,period_ns,1
+cottontail_tr_eco,power_mw,240.796
+cottontail_tr_eco,setup_slack_ns,0.037594
+cottontail_tr_eco,synth_cells,10838
+cottontail_tr_eco,timed_endpoints,36212
+cottontail_tr_eco,wire_length_um,1.39204e+06
 tr_lane,cell_area_um2,4724.98
 tr_lane,core_area_um2,7914.02
 tr_lane,die_area_um2,8305.35
@@ -22,7 +35,7 @@ tr_lane,exceptions,12
 tr_lane,hold_slack_ns,0.009266
 tr_lane,max_delays_ns,1
 tr_lane,period_ns,1
-tr_lane,power_mw,19.6732
+tr_lane,power_mw,20.5923
 tr_lane,setup_slack_ns,0.013386
 tr_lane,synth_cells,26886
 tr_lane,timed_endpoints,31565
