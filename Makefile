@@ -92,11 +92,11 @@ signoff:
 	done; \
 	wait; \
 	for level in $(SIGNOFF_TOPS); do \
-		[ -f $(BUILD)/logs/signoff_$$level.status ] || continue; \
-		status=$$(cat $(BUILD)/logs/signoff_$$level.status); \
+		[ $$lane = 0 ] || continue; \
+		status=$$(cat $(BUILD)/logs/signoff_$$level.status 2>/dev/null || echo "none, the run was killed"); \
 		grep -E '^(signoff [0-9]|PASS|FAIL|N/A|ERROR|SIGNOFF|figures:)' $(BUILD)/logs/signoff_$$level.log || true; \
-		echo "== sign-off of $$level ended $$(date -u -r $(BUILD)/logs/signoff_$$level.status '+%F %T') UTC, exit status $$status"; \
-		[ $$status = 0 ] || failed="$$failed signoff-$$level"; \
+		echo "== sign-off of $$level ended $$(date -u -r $(BUILD)/logs/signoff_$$level.log '+%F %T') UTC, exit status $$status"; \
+		[ "$$status" = 0 ] || failed="$$failed signoff-$$level"; \
 	done; \
 	echo "== checks"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
