@@ -59,6 +59,7 @@ NAME_RULES = [(kind, label, re.compile(pattern)) for kind, label, pattern in (
     ("logic remapped by repair", "remap*", r"remap\d+$"),
     ("logic remapped by repair", "clone*", r"clone\d+$"),
     ("logic", "_N_ (synthesis)", r"_\d+_$"),
+    ("logic", "eco_* (the ECO's cones)", r"eco_"),
 )]
 
 # Net groups of the top, in order of precedence
