@@ -51,3 +51,6 @@ paths-B2,cottontail_tr,trial,final,43.1,0,,0,,23863,,flow report; C2r with B1's 
 capture-1,both,cb0f91b,signoff,,,,,,,,release 1.1 layouts in capture; lane hold 9.3 top hold 4.8 flat hold 4.8 at FF; branch spread 414.0 ps SS; no buffer added
 release-1.2,tr_lane,90378f6,signoff,13.4,0,9.3,0,0,28142,4725,release run; SIGNOFF PASS with release bars; capture hold 9.3 FF; power 19.67 mW on the lane bench's workload
 release-1.2,cottontail_tr,90378f6,signoff,35.9,0,2.4,0,0,23858,3302,release run; SIGNOFF PASS with release bars; capture hold 2.4 FF; flat setup 13.4 hold 2.4; whole design 248994; power 231.2 mW
+power-window,both,1b22cc9,signoff,,,,,,,,power check alone over the windows; release 1.2 lane 20.59 top alone 75.94 mW; release 1.0 (35f1036 rebuilt) lane 20.91 top alone 78.53 mW
+eco-dev,cottontail_tr_eco,uncommitted,final,,,,,0,,,ECO stages at 4 threads in development with every slave register listed; 894 cells added 1157 removed; sign-off setup 36.4 hold 2.5
+eco-1,cottontail_tr_eco,3063f14,final,45.8,0,7.4,0,0,,,ECO stages at 8 threads; flow report; 933 cells added 1130 removed 0 moved; sign-off setup 37.6 hold 2.8; power 240.80 mW against 240.68
