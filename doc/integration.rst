@@ -22,10 +22,16 @@ the final layouts.
 The design is described in `the specification <specification.rst>`__ and every port and
 register in `the interface description <interface.rst>`__. This guide covers what you need to
 place, connect, time, power and test the block. A figure that will change with a new layout
-names the run it comes from. They come from the release run of release 1.2, commit
-``90378f6`` (``runs/release_1.2.rst``), whose records are ``runs/checks_5.txt`` (the
-project's own checks on its layouts) and ``runs/release_1.2_signoff.txt`` (the sign-off of
-both levels). Both levels are signed off in that run.
+names the run it comes from. They come from the release run of release 1.3, commit
+``3063f14`` (``runs/release_1.3.rst``), whose records are ``runs/checks_6.txt`` (the
+project's own checks on its layouts) and ``runs/release_1.3_signoff.txt`` (the sign-off of
+the lane, the base top and the ECO top). The lane and the base top are signed off in that run, and the ECO top had passed every check but DRC, which was still running.
+
+Release 1.3 added the ``SLIPS`` register to the routed top of release 1.2 as an ECO, so the
+block you receive is the ECO top. Its outline, pins, power grid, clock tree and placement
+are those of release 1.2, and 16 flops and their logic were added
+(``runs/eco_1.rst``). ``make handoff HANDOFF_TOP_SOURCE=build/cottontail_tr`` still writes
+release 1.2's top views.
 
 
 Views
@@ -33,7 +39,7 @@ Views
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``, where LEVEL is
 ``cottontail_tr`` or ``tr_lane``, and lists each file with its size in
-``build/handoff/README.md``. The files of the release run are listed in ``runs/handoff_3.txt``.
+``build/handoff/README.md``. The files of the release run are listed in ``runs/handoff_4.txt``.
 The three SPEF files of a level are one extraction under each corner's name, because the kit
 has one set of extraction rules. You need the lane's views wherever you read the top's
 netlist, because the top instantiates ``tr_lane`` eight times.
@@ -66,15 +72,15 @@ goes into a flop first and every output comes straight from one, so the arcs of 
 include the block's clock insertion and pass no RAM.
 
 The lane's abstract and timing models in the hand-off are those that the top was closed
-with. In the release run, the top timed with the lane's models gave the same worst setup
-slack as flat timing of the final layouts in shift and capture, and more elsewhere: +36.6 ps
+with. In the release run, the ECO top timed with the lane's models gave the same worst setup
+slack as flat timing of the final layouts in shift and capture, and more elsewhere: +37.6 ps
 against +13.4 ps at SS in functional mode, where the worst flat path lies inside a lane. The
-worst hold slack was +2.4 ps both ways at FF in every mode. On one endpoint the largest
-difference was hold at ``u_lane1/bnd_par_in`` in shift and capture at SS, 127.6 ps with the
-models against 201.4 ps flat, and the models were at most 50.7 ps optimistic on any endpoint
+worst hold slack was +2.8 ps both ways at FF in every mode. On one endpoint the largest
+difference was hold at ``u_lane1/bnd_par_in`` in shift and capture at SS, 127.5 ps with the
+models against 201.4 ps flat, and the models were at most 50.3 ps optimistic on any endpoint
 (setup at ``u_lane4/scan_in[0]`` in capture at SS, with 4,065.9 ps of flat slack) and at most
-18.4 ps in functional mode (setup at the transmit register ``u_tx_pipeline.middle[291]``,
-SS). The full table is in ``runs/handoff_3.txt`` and, after ``make handoff-timing``, in
+18.5 ps in functional mode (setup at the transmit register ``u_tx_pipeline.middle[157]``,
+SS). The full table is in ``runs/handoff_4.txt`` and, after ``make handoff-timing``, in
 ``build/handoff/model_vs_flat.txt``.
 
 To time the block flat, link the top's netlist over the lane's, read the top's SPEF and then
@@ -127,15 +133,15 @@ Port             Clock in the constraints          Period    Uncertainty     Mod
 
 ``core_clk`` enters on the south edge between lanes 3 and 4 and ``lane_clk[N]`` under lane N.
 The block presents the insertion below, which is the latest clock arrival at a flop with the
-derates of the constraints (release run of commit ``90378f6``, ``runs/checks_5.txt``).
+derates of the constraints (release run of commit ``3063f14``, ``runs/checks_6.txt``).
 
 =============================================  ========  ========  ========
 Figure                                         SS        FF        Limit
 =============================================  ========  ========  ========
-``core_clk``, port to the latest flop          522.9 ps  330.0 ps  600 ps
-``core_clk``, port to the lanes' pins          304.9 ps  200.6 ps  370 ps
+``core_clk``, port to the latest flop          523.5 ps  330.4 ps  600 ps
+``core_clk``, port to the lanes' pins          305.5 ps  201.1 ps  370 ps
 ``core_clk``, lane pin to its latest flop      218.2 ps  129.5 ps  230 ps
-``core_clk`` skew over both levels             49.1 ps   38.4 ps   100 ps
+``core_clk`` skew over both levels             49.3 ps   38.4 ps   100 ps
 ``lane_clk``, lane pin to its latest flop,     249.2 ps  144.3 ps  350 ps
 worst of the eight lanes
 =============================================  ========  ========  ========
@@ -232,15 +238,15 @@ In functional mode ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are 
 ``scan_out`` is not timed. The lane's core-side budgets, which share each core cycle between
 the lane and the top, are derived in `the timing budgets <timing_budgets.rst>`__.
 
-The release run of commit ``90378f6`` met these budgets in every mode at SS and FF.
+The release run of commit ``3063f14`` met these budgets in every mode at SS and FF.
 
 ================================================  ==========  ===================================
 Figure                                            Value       Source
 ================================================  ==========  ===================================
-top setup slack (SS, functional)                  +35.9 ps    ``runs/release_1.2_signoff.txt``
-top hold slack (FF, every mode)                   +2.4 ps     ``runs/release_1.2_signoff.txt``
-flat setup slack over both levels                 +13.4 ps    ``runs/checks_5.txt``
-flat hold slack over both levels                  +2.4 ps     ``runs/checks_5.txt``
+top setup slack (SS, functional)                  +37.6 ps    ``runs/release_1.3_signoff.txt``
+top hold slack (FF, every mode)                   +2.8 ps     ``runs/release_1.3_signoff.txt``
+flat setup slack over both levels                 +13.4 ps    ``runs/checks_6.txt``
+flat hold slack over both levels                  +2.8 ps     ``runs/checks_6.txt``
 ADC window, least setup slack at a capture flop   +349.3 ps   `the capture table <capture_skew.rst>`__
 ADC window, least hold slack at a capture flop    +227.1 ps   `the capture table <capture_skew.rst>`__
 ================================================  ==========  ===================================
@@ -283,16 +289,18 @@ these figures. It runs on the power of the test workload, with each RAM at 3 mW 
 =============================  =====  ======================  =========================================
 Level                          Limit  Drop                    Run
 =============================  =====  ======================  =========================================
-top                            2%     1.29% VDD, 1.30% VSS    release run of commit ``90378f6``
-                                                              (``runs/release_1.2.rst``)
-lane                           1%     0.34% VDD, 0.37% VSS    release run of commit ``90378f6``
-                                                              (``runs/release_1.2.rst``)
+top                            2%     1.31% VDD, 1.36% VSS    release run of commit ``3063f14``
+                                                              (``runs/release_1.3.rst``)
+lane                           1%     0.34% VDD, 0.38% VSS    release run of commit ``3063f14``
+                                                              (``runs/release_1.3.rst``)
 =============================  =====  ======================  =========================================
 
-Sign-off gives the block 231.2 mW at TT with its lanes and RAMs, which counts each lane at the
-19.7 mW of the lane bench's workload run, where the lane carries traffic in 90% of the
-cycles. The top's own workload gave each lane 16.3 mW, with traffic in about 57% of its
-cycles (``runs/lane_power_1.rst``). Plan the supply for the higher figure.
+Sign-off gives the block 240.8 mW at TT with its lanes and RAMs, over the window of
+sustained traffic in the top's workload run (170 to 460 ns), and counts each lane at the
+20.6 mW of the same kind of window in the lane's own workload run. Every lane is out of
+reset and carries traffic through both windows, so plan the supply for this figure. Release
+1.2 measured over the whole runs, which include resets and idle cycles, and gave 231.2 mW
+(``runs/power_basis_1.rst``).
 
 
 Scan
@@ -329,6 +337,11 @@ Scan port bits      Level               Chain
 39                  top                 ``hclk`` chain
 ==================  ==================  ================================
 
+A lane's ``lane_clk`` chain holds 1,648 flops and its ``core_clk`` chains 1,162, 1,156 and
+1,156. The top's ``core_clk`` chains on bits 32 to 38 hold 574, 575, 574, 591, 575, 575 and
+576 flops, and its ``hclk`` chain 74. Bit 35 holds the 16 flops of the ``SLIPS`` counters,
+added in release 1.3.
+
 The lanes shift from their own ``scan_clk`` pins, which are fed through copies of the
 ``core_clk`` branches to the lanes, so that the lanes and the top shift on nearly the same
 edge. A chain can hold inverters, so tell your test tool the inversion of each chain.
@@ -340,7 +353,7 @@ and ``hclk`` domains and the RAMs take one edge through branches that were balan
 within their own clock. Every path between them, the lanes' FIFO crossings and the AHB
 bridge included, is then an ordinary path of ``scan_clk`` and is timed in full. The capture
 constraints (``constraints/*_capture.sdc``) hold no exception between registers, and the
-figures below, from the release run of commit ``90378f6``, met without a buffer added for
+figures below, from the release run of commit ``3063f14``, met without a buffer added for
 capture. The branch skew was measured before any change (``runs/capture_mode_1.rst``). The test tool therefore needs to
 mask no path for timing. It must treat the read data of the thirteen RAMs as unknown
 unless it models them, because the RAMs are outside the chains and their contents are not
@@ -350,19 +363,19 @@ set by a scan load, and it must leave the two reset synchronizers out, which
 ==========================================  ===========================  ========================
 Figure                                      Value                        Source
 ==========================================  ===========================  ========================
-chains that shift exactly their length      40 of 40, longest 1648       ``runs/checks_5.txt``
+chains that shift exactly their length      40 of 40, longest 1648       ``runs/checks_6.txt``
                                             flops
-flat shift setup slack, SS and FF           +1952.9 ps, +1529.2 ps       ``runs/checks_5.txt``
-flat shift hold slack, SS and FF            +27.0 ps, +2.4 ps            ``runs/checks_5.txt``
-flat capture setup slack, SS and FF         +1952.9 ps, +1529.2 ps       ``runs/checks_5.txt``
-flat capture hold slack, SS and FF          +27.0 ps, +2.4 ps            ``runs/checks_5.txt``
-lane capture setup and hold, SS             +4726.5 ps, +27.0 ps         ``runs/release_1.2.rst``
-lane capture setup and hold, FF             +4844.7 ps, +9.3 ps          ``runs/release_1.2.rst``
-top capture setup and hold, SS              +1952.9 ps, +32.9 ps         ``runs/release_1.2.rst``
-top capture setup and hold, FF              +1529.2 ps, +2.4 ps          ``runs/release_1.2.rst``
-spread of ``scan_clk`` over all branches    411.9 ps, 242.7 ps           ``runs/checks_5.txt``
+flat shift setup slack, SS and FF           +1954.3 ps, +1530.2 ps       ``runs/checks_6.txt``
+flat shift hold slack, SS and FF            +27.0 ps, +2.8 ps            ``runs/checks_6.txt``
+flat capture setup slack, SS and FF         +1954.3 ps, +1530.2 ps       ``runs/checks_6.txt``
+flat capture hold slack, SS and FF          +27.0 ps, +2.8 ps            ``runs/checks_6.txt``
+lane capture setup and hold, SS             +4726.5 ps, +27.0 ps         ``runs/release_1.3.rst``
+lane capture setup and hold, FF             +4844.7 ps, +9.3 ps          ``runs/release_1.3.rst``
+top capture setup and hold, SS              +1954.3 ps, +33.7 ps         ``runs/release_1.3.rst``
+top capture setup and hold, FF              +1530.2 ps, +2.8 ps          ``runs/release_1.3.rst``
+spread of ``scan_clk`` over all branches    412.1 ps, 242.9 ps           ``runs/checks_6.txt``
 in capture, SS and FF
-buffers added for capture, any class or     none                         ``runs/release_1.2.rst``
+buffers added for capture, any class or     none                         ``runs/release_1.3.rst``
 net group
 ==========================================  ===========================  ========================
 
