@@ -52,8 +52,8 @@ priority. Memory ran out at about 00:35, and the kernel stopped the ECO top's si
 process, whose run had passed 11 checks by then. The make's loop found no exit status for
 it and skipped it instead of failing, so the make went on with the base top and the own
 checks. Commit ``7c8b7e6`` makes a missing status a failure. The second draw of DRC was
-stopped at 01:28, and the ECO top's sign-off ran again, alone and unchanged, in the same
-checkout and build with eight workers::
+stopped at 01:28, and the ECO top's sign-off ran again, unchanged, in the same checkout and
+build with eight workers, beside the base top's run::
 
     taskset -c 0-14 signoff run signoff/cottontail_tr_eco.toml -j 8 --release
 

@@ -19,7 +19,7 @@ north. The lane is drawn in `doc/images/tr_lane.png`.
 top of release 1.2 as a functional ECO, and measures power over a window of sustained traffic
 at both levels. The lane and the base top (release 1.2's top as `make` rebuilds it) are signed off with the
 release bars, and the own checks pass on the ECO top. The ECO top's sign-off, which the kernel
-stopped for memory inside the release run's make, ran again alone in the same checkout and
+stopped for memory inside the release run's make, ran again in the same checkout and
 build and had passed every check but DRC when this was written. Its DRC was still running, so
 the ECO top is not yet signed off here (`runs/release_1.3.rst`).
 
@@ -119,7 +119,7 @@ Open and known weaknesses:
   memory about ten minutes in, while both tops ran side by side and the continuous
   integration and a second draw of DRC windows shared the machine. The make's loop skipped
   the level instead of failing it, which commit 7c8b7e6 corrects, and the ECO top's sign-off
-  then ran again, alone, in the same checkout and build (`runs/release_1.3.rst`). Running both
+  then ran again in the same checkout and build, beside the base top's run (`runs/release_1.3.rst`). Running both
   tops side by side needs about 20 GB of free memory.
 - The ECO's estimate of added cells (1,300, against 933 added) was written after the ECO
   stage's first development runs had counted 894 and 933. It rests on cone and buffer
@@ -134,10 +134,11 @@ Open and known weaknesses:
 - With `--seed 2` the ECO top's mutant check caught 27 of 30 and 20 of 20. The survivors
   (0, 10 and 15) lie in unchanged code, and no better test was written for them. Every mutant
   of the new logic that either draw made was caught.
-- The continuous integration's run on commit 3063f14 passed 9 of 9 steps in 24 min 35 s,
-  over its 20 minutes. It ran on seven processors beside the release build, and the new
-  step of the ECO level's lock, design and bench checks took 99 s of that. Its time on an
-  idle machine was not measured.
+- The continuous integration takes more than its 20 minutes with the ECO level's lock,
+  design and bench step, which stays in. On clean clones of commits 3063f14 and 84fb39a it
+  passed 9 of 9 steps in 24 min 35 s and 23 min 43 s, on seven processors that it shared with
+  the release run, and the new step took 99 s and 88 s of that. Its time on an idle machine
+  was not measured.
 - The top's hold slack in sign-off is +2.8 ps at FF on the ECO top and +2.4 ps on the base
   top, on the `u_error_sum` scan link that `runs/hold_link_1.rst` traced to the router's own
   spread. No margin was added for it.
