@@ -25,7 +25,7 @@ place, connect, time, power and test the block. A figure that will change with a
 names the run it comes from. They come from the release run of release 1.3, commit
 ``3063f14`` (``runs/release_1.3.rst``), whose records are ``runs/checks_6.txt`` (the
 project's own checks on its layouts) and ``runs/release_1.3_signoff.txt`` (the sign-off of
-the lane, the base top and the ECO top). The lane and the base top are signed off in that run, and the ECO top had passed every check but DRC, which was still running.
+the lane, the base top and the ECO top). The lane and the base top are signed off in that run. The ECO top passed every check but the record check, which failed because two bench figures had not been recorded, so it is not signed off.
 
 Release 1.3 added the ``SLIPS`` register to the routed top of release 1.2 as an ECO, so the
 block you receive is the ECO top. Its outline, pins, power grid, clock tree and placement

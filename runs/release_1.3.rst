@@ -41,7 +41,7 @@ build, three levels to GDS      23:57:45    00:09:25      12 min    passed
 lane sign-off                   00:09:25    00:24:53      15 min    SIGNOFF PASS, 28 checks passed
 base top sign-off               00:24:53    02:03:30      99 min    SIGNOFF PASS, 31 checks passed
 ECO top sign-off in the make    00:24:53    about 00:35   11 min    stopped for memory, see below
-ECO top sign-off, again         01:28:43    running                 every check but DRC passed
+ECO top sign-off, again         01:28:43    02:59:43      91 min    31 passed, record failed (see below)
 own checks on the ECO top       02:03:30    02:18:20      15 min    PASS, 8 of 8 checks
 ==============================  ==========  ============  ========  ==========================================
 
@@ -59,6 +59,18 @@ build with eight workers, beside the base top's run::
 
 The make's own checks read the ECO top's final netlist and parasitics from that second run,
 which wrote them before the checks started.
+
+The second run passed 31 checks, DRC and LVS among them, and its goals (no start cell moved,
+933 cells added, 240.80 mW). It failed the record check alone::
+
+    FAIL  record       14 of 15 items passed, 0 s
+            fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_loop_latency_cycles, bench_samples_per_cycle
+    SIGNOFF FAIL cottontail_tr_eco (not signed off): 31 passed; failed: record; not applicable: antenna, faults
+
+The ECO top's figures had been recorded without its bench check. They were then recorded with
+``signoff run signoff/cottontail_tr_eco.toml --only bench --record`` (128 samples per cycle and
+a latency of 16 cycles, as in the release run), but no whole run has been made since, so the
+ECO top is not signed off.
 
 The release run built every final DEF as the record runs did: the lane's and the base top's
 as release 1.2 (the same SHA-256), and the ECO top's as ``runs/eco_1.rst`` (``4cbd30f9``).

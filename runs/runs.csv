@@ -54,3 +54,6 @@ release-1.2,cottontail_tr,90378f6,signoff,35.9,0,2.4,0,0,23858,3302,release run;
 power-window,both,1b22cc9,signoff,,,,,,,,power check alone over the windows; release 1.2 lane 20.59 top alone 75.94 mW; release 1.0 (35f1036 rebuilt) lane 20.91 top alone 78.53 mW
 eco-dev,cottontail_tr_eco,uncommitted,final,,,,,0,,,ECO stages at 4 threads in development with every slave register listed; 894 cells added 1157 removed; sign-off setup 36.4 hold 2.5
 eco-1,cottontail_tr_eco,3063f14,final,45.8,0,7.4,0,0,,,ECO stages at 8 threads; flow report; 933 cells added 1130 removed 0 moved; sign-off setup 37.6 hold 2.8; power 240.80 mW against 240.68
+release-1.3,tr_lane,3063f14,signoff,13.4,0,9.3,0,0,28142,4725,release run; SIGNOFF PASS with release bars; power 20.59 mW over 50 to 340 ns
+release-1.3,cottontail_tr,3063f14,signoff,35.9,0,2.4,0,0,23858,3302,release run; base top; SIGNOFF PASS with release bars; power 240.68 mW over 170 to 460 ns
+release-1.3,cottontail_tr_eco,3063f14,signoff,37.6,0,2.8,0,0,23661,3302,release run (second run after the first was killed for memory); SIGNOFF FAIL on record alone (two bench figures not recorded); 31 checks passed; power 240.80 mW; whole design 248797

@@ -14,6 +14,8 @@ cottontail_tr,setup_slack_ns,0.035853
 cottontail_tr,synth_cells,10844
 cottontail_tr,timed_endpoints,36116
 cottontail_tr,wire_length_um,1.38875e+06
+cottontail_tr_eco,bench_loop_latency_cycles,16
+cottontail_tr_eco,bench_samples_per_cycle,128
 cottontail_tr_eco,cell_area_um2,3302.52
 cottontail_tr_eco,core_area_um2,173756
 cottontail_tr_eco,die_area_um2,185049

@@ -18,10 +18,12 @@ north. The lane is drawn in `doc/images/tr_lane.png`.
 **Release 1.3 is commit 3063f14.** It adds the `SLIPS` register (0x0024) to the routed
 top of release 1.2 as a functional ECO, and measures power over a window of sustained traffic
 at both levels. The lane and the base top (release 1.2's top as `make` rebuilds it) are signed off with the
-release bars, and the own checks pass on the ECO top. The ECO top's sign-off, which the kernel
-stopped for memory inside the release run's make, ran again in the same checkout and
-build and had passed every check but DRC when this was written. Its DRC was still running, so
-the ECO top is not yet signed off here (`runs/release_1.3.rst`).
+release bars, and the own checks pass on the ECO top. The ECO top is not signed off. Its
+sign-off, which the kernel stopped for memory inside the release run's make and which ran
+again in the same checkout and build, passed 31 checks, DRC and LVS among them, and failed
+the record check alone, because `runs/signoff.csv` lacked the ECO top's two bench figures
+(`runs/release_1.3.rst`). Those figures are recorded since, and no whole run has been made
+with them.
 
 ## Targets and results
 
@@ -113,8 +115,13 @@ release run):
 
 Open and known weaknesses:
 
-- The ECO top's sign-off with the release bars (`signoff/cottontail_tr_eco.toml`): every check
-  had passed but DRC, which was still running, when this was written.
+- The ECO top is not signed off. In the release run its sign-off with the release bars gave
+  `SIGNOFF FAIL` on the record check alone: 31 checks passed, among them bench, coverage,
+  mutants, gate-level simulation, equivalence, frozen, slack, IR drop, DRC and LVS, and the
+  goals. I recorded the ECO top's figures before the release run without its bench check, so
+  `runs/signoff.csv` lacked `bench_samples_per_cycle` and `bench_loop_latency_cycles`. They are
+  recorded since (128 and 16, the values that the release run measured), but a whole run with
+  the release bars has not been made again.
 - In the release run's `make signoff` the ECO top's sign-off was stopped by the kernel for
   memory about ten minutes in, while both tops ran side by side and the continuous
   integration and a second draw of DRC windows shared the machine. The make's loop skipped
