@@ -4,7 +4,8 @@ ECO_TOP_DIR := $(BUILD)/cottontail_tr_eco
 ECO_SOURCE := $(ECO_TOP_DIR)/source
 ECO_NETLIST := $(ECO_TOP_DIR)/synth/cottontail_tr.v
 ECO_FLOW := flow/cottontail_tr_eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The patches apply in the order that eco/series lists
+ECO_PATCHES := $(addprefix eco/,$(shell cat eco/series))
 ECO_COPIED := $(RTL) $(wildcard tb/*.sv tb/*.f tb/*.sh tb/models/*.v tests/cases/*.hex model/*.py) design.json
 
 .PHONY: eco-source synth-eco eco-top gds-eco
@@ -14,7 +15,7 @@ eco-top: $(ECO_TOP_DIR)/final/cottontail_tr.odb
 gds-eco: $(ECO_TOP_DIR)/views/cottontail_tr.gds
 
 # Copy the released sources and apply the patches to the copy, never to the checkout
-$(ECO_SOURCE)/design.json: $(call content,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_FLOW)/source.py)
+$(ECO_SOURCE)/design.json: $(call content,$(ECO_COPIED) eco/series $(ECO_PATCHES) $(ECO_FLOW)/source.py)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)/tests
 	cp -r rtl tb model design.json $(ECO_SOURCE)/
