@@ -118,7 +118,10 @@ Clocks
 The four clocks are asynchronous to each other. The lane clocks come from the ADC macro with
 an unknown phase each. They follow the same steered synthesizer as ``core_clk``, so they have
 its long-term frequency, and each lane's FIFO absorbs phase wander of up to three words either
-way.
+way. The lane clocks wander together, and their rising edges stay within one lane period of
+each other at all times. ``hclk`` must stay below 400 MHz with the 1 GHz ``core_clk``, a
+limit of the bus crossing that is derived under AHB bridge in
+`the specification <specification.rst>`__.
 
 ===============  ================================  ========  ==============  =======
 Port             Clock in the constraints          Period    Uncertainty     Mode
@@ -161,7 +164,8 @@ synchronous reset, so keep ``core_clk`` and ``hclk`` running while you assert th
 ``lane_rst_n[N]`` is a synchronous input of ``lane_clk[N]``. It is sampled in the capture row
 with the ADC word and must meet the same window, because a release that one lane samples a
 cycle late would misalign that lane without any flag. The ADC macro must release all eight
-on the same word.
+on the same word. A reset of one lane alone must start at least four words after the release
+of a common lane reset, or the block may not see it.
 
 Bring the block up in this order:
 
@@ -184,7 +188,7 @@ Reset asserted alone                Effect
 ==================================  ==========================================================
 all eight ``lane_rst_n``            Every capture row and write side clears, ``ctl_run`` drops
                                     and ``eq_valid`` goes low. Alignment lost is cleared. After
-                                    the release the lanes restart at word 0.
+                                    the release the lanes restart at word 16.
 ``lane_rst_n[N]``                   Lane N's capture row and write side clear. The top marks
                                     alignment lost, drops ``ctl_run``, masks the loop error and
                                     drives ``eq_valid`` and the samples low. Only a reset of all

@@ -51,7 +51,8 @@ Top ports
      - ``lane_clk[i]``
      - stable 350 ps before to 350 ps after the rising edge at the pin
      - synchronous lane reset, active low. The ADC macro releases all eight on the same
-       word.
+       word. A reset of one lane alone must start at least four words after the release
+       of a common lane reset.
    * - ``adc_data_0`` to ``adc_data_7``
      - in
      - 96 each
@@ -394,8 +395,14 @@ Registers
 =========
 
 The slave decodes ``haddr[15:0]`` as a byte address. Registers are 32 bits wide, and bits
-not listed read as zero and are ignored on write. A write takes effect in the core domain
-before the transfer completes. The reset values below are set by a core reset.
+not listed read as zero and are ignored on write. The reset values below are set by a core
+reset.
+
+The core side performs every access in two consecutive ``core_clk`` cycles, after the
+request has crossed from the bus side, so a write takes effect in the core domain before
+the transfer completes. A write changes its register at the end of the first of the two
+cycles. A RAM read is admitted on the capture state in that cycle. A register read returns
+the values at the end of it.
 
 .. list-table::
    :header-rows: 1
@@ -420,15 +427,15 @@ before the transfer completes. The reset values below are set by a core reset.
      - ``STEP``
      - WO
      - 0
-     - [15:0] signed phase step, added to the phase in exactly one accumulator update.
-       Reads as zero.
+     - [15:0] signed phase step, added to the phase in exactly one accumulator update, the
+       one at the end of the second of the two access cycles. Reads as zero.
    * - 0x000C
      - ``CAPTURE``
      - RW
      - 0
      - [0] arm, write 1. [1] trigger, write 1. [4] trigger on a slip. [5] trigger on a
-       FIFO flag. [9:8] state, read only: 0 IDLE, 1 ARMED, 2 RUNNING, 3 STOPPED. Bits 0 and
-       1 read as zero.
+       FIFO flag that a lane raises. Bits that stand in ``FLAGS`` do not trigger. [9:8]
+       state, read only: 0 IDLE, 1 ARMED, 2 RUNNING, 3 STOPPED. Bits 0 and 1 read as zero.
    * - 0x0010
      - ``STATUS``
      - RO
@@ -469,13 +476,11 @@ before the transfer completes. The reset values below are set by a core reset.
 often the loop has slipped since it last looked. The counts are in the core domain. A core
 reset clears them, and ``hresetn`` alone leaves them as they are.
 
-The core side performs every register access in two consecutive ``core_clk`` cycles,
-after the request has crossed from the bus side. A read of ``SLIPS`` returns the counts
-of every slip issued up to and including the first of the two cycles. A write clears the
-counts at the end of that same first cycle, and a slip issued in it is counted after the
-clear, so that the count of its direction reads 1 afterwards. Slips issued before that
-cycle are lost with the clear, so software that reads ``SLIPS`` and then writes it loses
-the slips issued between the two accesses.
+By the rule above, a read of ``SLIPS`` includes every slip issued up to and including the
+first of the two access cycles, and a write clears the counts at the end of that cycle. A
+slip issued in that cycle is counted after the clear, so that the count of its direction
+reads 1 afterwards. Software that reads ``SLIPS`` and then writes it loses the slips issued
+between the two accesses.
 
 The gains act as p = kp_en ? sat16(e >>> kp_shift) : 0 on the error sum e, and the
 integrator adds ki_en ? e >>> ki_shift : 0 in every update. After reset both gains are off
@@ -566,8 +571,8 @@ Meeting requests
    * - arm written while ARMED or RUNNING
      - ignored
    * - ``LOOP`` write while the loop runs
-     - the new gains are used from the first update after the write reaches the core
-       domain, before the transfer completes
+     - the loop filter uses the new gains from the second of the two access cycles on
+       (see Registers), before the transfer completes
    * - ``STEP`` writes back to back
      - each step is applied in exactly one update, in the order written, and marked in
        the trace
@@ -581,7 +586,8 @@ Meeting requests
    * - ``SLIPS`` read in the cycle in which the accumulator issues a slip
      - the read includes that slip
    * - read of ``STATUS``, ``FREQ`` or ``PHASE`` while they change
-     - the value of one core cycle, the cycle in which the core side performs the read
+     - the values of one core cycle, those at the end of the first of the two access
+       cycles (see Registers)
    * - ``core_rst_n`` asserted while a transfer is pending
      - the transfer completes once and is never performed twice. It gets OKAY if the core
        side acknowledged it before the reset and ERROR otherwise. A write that reached its

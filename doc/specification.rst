@@ -44,7 +44,9 @@ Clock (constraint name)        Source port             Period    Uncertainty    
 The functional clocks are asynchronous to each other. The lane clocks come from the ADC
 macro with unknown phase. They have the same long-term frequency as ``core_clk`` because
 both follow the steered synthesizer, and the lane FIFO absorbs phase wander of up to three
-words either way.
+words either way. The lane clocks wander together, and their rising edges stay within one
+lane period of each other at all times, because the start rule after a core reset needs
+every lane's write pointer within one word of the others.
 
 Each level has its own clock multiplexers behind the ``clock_mux`` wrapper. The lane has
 one for ``lane_clk`` and one for ``core_clk``, and the top has one for ``core_clk`` and one
@@ -224,8 +226,10 @@ The RTL, the reference model and the testbench count words and cycles the same w
 
 * Word w is the w-th ADC word written into every FIFO after the common lane reset, with
   w = 0 the first. After any start the first word read is entry 0. At the first start
-  after a common lane reset that is word 0. After a restart it is the word whose write
-  pointer value was a multiple of 16, and the model counts words from the first read.
+  after a common lane reset, with the core out of reset, that is word 16, because the lane
+  reset status stands until the write pointers have passed ``START_PTR`` + 1. After a
+  restart it is the word whose write pointer value was a multiple of 16, and the model
+  counts words from the first read.
 * Word w of a run, counted from the first read, is interpolated with mu(c0 + w). Here c0
   is the accumulator cycle whose mu reaches the first word, and the mu issued in cycle c
   is applied to the word that sits in the column output register in cycle c + 6.
@@ -376,9 +380,12 @@ and the status synchronizers and the flag keep running during a core reset.
 The two numbers follow from the clock phases. The lanes' release edges lie within one
 lane period of each other and each synchronizer adds up to one cycle, so a common reset
 leaves the statuses mixed for at most two core cycles. A lone lane reset, even of one lane
-cycle, holds its status for eight lane cycles, which is at least seven core cycles, so it
-is always seen. After power-up the flag is unknown until a common lane reset, so you must
-assert all eight ``lane_rst_n`` together before the first start.
+cycle, holds its status for eight lane cycles, which is at least seven core cycles. It must
+start at least four words after the release of a common lane reset, and it is then always
+seen. One that starts earlier overlaps the stretched status of the common reset and can go
+unseen, because the statuses are then mixed for fewer than four cycles. After power-up the
+flag is unknown until a common lane reset, so you must assert all eight ``lane_rst_n``
+together before the first start.
 
 
 Resets
@@ -397,7 +404,7 @@ Reset asserted alone                Outcome
 ==================================  ============================================================
 all eight ``lane_rst_n`` together   every capture row and write side clears, ``ctl_run`` drops
                                     and ``eq_valid`` goes low. Alignment lost is cleared.
-                                    After release the start rule restarts the lanes at word 0.
+                                    After release the start rule restarts the lanes at word 16.
 ``lane_rst_n[i]``                   lane i's capture row and write side clear. The top marks
                                     alignment lost, drops ``ctl_run``, masks the loop error,
                                     drives ``eq_valid`` low and the samples to zero. Only a
@@ -438,11 +445,15 @@ exactly once, and a transfer is never performed twice. The ``hclk`` side answers
 transfer with ERROR while the indication is high. The outcomes of every such meeting are
 listed in `the interface description <interface.rst>`__.
 
-The handshake assumes that ``core_clk`` is at least 1.5 times as fast as ``hclk``. The core
-side takes a held transfer at most three ``core_clk`` edges after the request rises, and a
-bus reset drops a pending request and loads the next, refused transfer within two ``hclk``
-edges. With three core periods longer than two bus periods (a core period above 2.67 ns at
-the 4 ns ``hclk``), the core can take the refused transfer in place of the dropped one.
+``hclk`` must stay below 400 MHz with the 1 GHz ``core_clk``. A bus reset can drop a
+pending request and load the address of the next, refused transfer two ``hclk`` edges after
+the request rose. The core side must have taken the held transfer by then, or it performs
+the dropped transfer's data at the refused transfer's address. It takes a held transfer at
+most four ``core_clk`` edges after the request arrives, three through the synchronizer and
+the start and a fourth when the synchronizer's first flop resolves late. The constraints
+bound each crossing path to 1 ns with no minimum, so the request can arrive 1 ns late and
+the refused address at once. Two ``hclk`` periods must therefore exceed four ``core_clk``
+periods plus 1 ns. The 250 MHz ``hclk`` of the constraints is well inside this limit.
 
 
 Slip counters
@@ -456,10 +467,10 @@ high together. They run on the free-running ``core_clk``, since behind the contr
 registers' clock gate they would miss slips. Each count stops at 255.
 
 The core side performs an AHB access in two consecutive cycles, ``access_valid`` and then
-``access_second``. A read returns the counts at the end of the first cycle, so it includes
-every slip issued up to and including that cycle. A write of any value clears both counts at
-the end of the first cycle, and a slip issued in that same cycle is counted after the
-clear, so its direction reads 1. A core reset clears the counts, and ``hresetn`` alone
+``access_second``, and acts in the first as given under Registers in the interface
+description. A read therefore includes every slip issued up to and including that cycle. A
+write of any value clears both counts, and a slip issued in that same cycle is counted after
+the clear, so its direction reads 1. A core reset clears the counts, and ``hresetn`` alone
 leaves them as they are. The register is specified with its meeting cases in
 `the interface description <interface.rst>`__.
 
@@ -488,8 +499,9 @@ STOPPED     256th write                                   not written, AHB reada
 
 The loop trace (``trace_ram``, ``fakeram7_256x32``) is written every cycle in a circle
 while the capture is IDLE, ARMED or RUNNING, and freezes in the cycle of the capture's last
-write. Each entry holds the mu issued in that cycle, the increment applied, the slip
-decision and the step marker, written in the cycle the accumulator register issues that mu.
+write. An arm write in STOPPED restarts the trace with the entry of its own cycle. Each
+entry holds the mu issued in that cycle, the increment applied, the slip decision and the
+step marker, written in the cycle the accumulator register issues that mu.
 
 Both RAMs are single-port, so AHB reads of a capture RAM are admitted only in IDLE or
 STOPPED and reads of the trace RAM only in STOPPED. Any other RAM read gets ERROR and never
