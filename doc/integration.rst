@@ -342,9 +342,9 @@ Scan port bits      Level               Chain
 ==================  ==================  ================================
 
 A lane's ``lane_clk`` chain holds 1,648 flops and its ``core_clk`` chains 1,162, 1,156 and
-1,156. The top's ``core_clk`` chains on bits 32 to 38 hold 574, 575, 574, 591, 575, 575 and
-576 flops, and its ``hclk`` chain 74. Bit 35 holds the 16 flops of the ``SLIPS`` counters,
-added in release 1.3.
+1,156. The top's ``core_clk`` chains on bits 32 to 38 hold 574, 575, 574, 575, 592, 575 and
+576 flops, and its ``hclk`` chain 74. Bit 36 holds the 16 flops of the ``SLIPS`` counters
+and the FIFO flags' reset register ``lane_status_reset_n``, which the top's ECO added.
 
 The lanes shift from their own ``scan_clk`` pins, which are fed through copies of the
 ``core_clk`` branches to the lanes, so that the lanes and the top shift on nearly the same

@@ -395,7 +395,9 @@ Resets
 ``reset_synchronizer`` in its domain, and the functional flops use the synchronized reset
 as a synchronous reset because ASAP7 has no scan flop with an asynchronous reset. The
 synchronized core reset passes two more registers to the top logic and to every lane's
-``core_rst_n``, and the lane registers it once more before use.
+``core_rst_n``, and the lane registers it once more before use. The top lands the lanes'
+FIFO flags once more, so the ``FLAGS`` registers stay in reset for one cycle longer than the
+rest of the top logic (``lane_status_reset_n``), until the landed flags are clear.
 The transmit pipeline has no reset and passes data in every state. The memories are not
 cleared by any reset.
 
@@ -475,8 +477,7 @@ leaves them as they are. The register is specified with its meeting cases in
 `the interface description <interface.rst>`__.
 
 The counters were added to the routed top of release 1.2 as a functional ECO. Their 16
-flops are scan flops on the top's ``core_clk`` chain of scan port bit 35, which grows from
-575 to 591 flops, and the top's flip-flops grow from 4,096 to 4,112.
+flops are scan flops on the top's ``core_clk`` chain of scan port bit 36.
 
 
 Capture and trace
@@ -704,9 +705,9 @@ Top scan port bits  Level               Chain
 ==================  ==================  ================================
 
 A lane's ``lane_clk`` chain holds 1,648 flops and its ``core_clk`` chains 1,162, 1,156 and
-1,156. The top's own ``core_clk`` chains on bits 32 to 38 hold 574, 575, 574, 591, 575, 575
-and 576 flops and its ``hclk`` chain 74. Bit 35 holds 16 more flops than in release 1.2,
-the slip counters of the ECO of release 1.3.
+1,156. The top's own ``core_clk`` chains on bits 32 to 38 hold 574, 575, 574, 575, 592, 575
+and 576 flops and its ``hclk`` chain 74. Bit 36 holds 17 more flops than in release 1.2,
+the slip counters and ``lane_status_reset_n``, which the top's ECO added.
 
 The lane's own ``scan_in[0]`` and ``scan_out[0]`` carry its ``lane_clk`` chain and bits 3
 to 1 its ``core_clk`` chains.

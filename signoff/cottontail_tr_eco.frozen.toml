@@ -34,6 +34,7 @@ except = [
     '_16082_',
     '_16086_',
     '_16090_',
+    '_16092_',
     '_16093_',
     '_16094_',
     '_16095_',
@@ -234,6 +235,7 @@ except = [
     '_16350_',
     '_16351_',
     '_16352_',
+    '_16353_',
     '_16354_',
     '_16356_',
     '_16357_',
@@ -258,6 +260,40 @@ except = [
     '_16377_',
     '_16379_',
     '_16380_',
+    '_16634_',
+    '_16635_',
+    '_16636_',
+    '_16637_',
+    '_16638_',
+    '_16639_',
+    '_16640_',
+    '_16641_',
+    '_16642_',
+    '_16644_',
+    '_16645_',
+    '_16647_',
+    '_16648_',
+    '_16650_',
+    '_16651_',
+    '_16653_',
+    '_16654_',
+    '_16655_',
+    '_16656_',
+    '_16657_',
+    '_16658_',
+    '_16659_',
+    '_16660_',
+    '_16661_',
+    '_16662_',
+    '_16664_',
+    '_16665_',
+    '_16667_',
+    '_16668_',
+    '_16670_',
+    '_16671_',
+    '_16672_',
+    '_16673_',
+    '_16674_',
     '_18783_',
     '_18784_',
     '_18785_',
@@ -1051,6 +1087,7 @@ except = [
     'rebuffer90911',
     'rebuffer90912',
     'rebuffer90913',
+    'rebuffer90929',
     'rebuffer90933',
     'rebuffer90934',
     'rebuffer90935',
@@ -1134,6 +1171,7 @@ except = [
     'remap91261',
     'remap91262',
     'remap91263',
+    'lane_status_reset_n$_DFF_P_',
     'u_registers.skip_count\[0\]$_DFFE_PP_',
     'u_registers.skip_count\[1\]$_DFFE_PP_',
     'u_registers.skip_count\[2\]$_DFFE_PP_',
