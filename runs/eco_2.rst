@@ -70,3 +70,70 @@ decode of a ``FLAGS`` write and the AND of the two resets, about 50 cells with t
 With about as many buffers for repair, the second patch adds about 100 cells to the
 first ECO's 1,300, an estimate of 1,400. The goal of at most 2,600 added cells stays as it
 was.
+
+Test
+----
+
+``eco/flags_reset_tb.patch`` adds a test to the ``core_reset`` run of the patched top
+testbench. With the integrator on, every lane clock gains six words on ``core_clk`` until an
+overflow flag stands in every lane (``FLAGS`` reads 0x00ff after a write of ones) and a
+capture armed to trigger on a FIFO flag runs. ``core_rst_n`` then falls 0.3 ns after a
+rising ``core_clk`` edge and rises 0.3 ns later. After the bridge's reset handshake and 50
+cycles into the restarted run, ``FLAGS`` must read 0x0000, ``FREQ`` 0x0000 and the capture
+state IDLE, and a write of ones must leave no flag standing. At five words only some lanes
+flagged, so the test moves them six.
+
+==========================================  =====================================
+Run of ``core_reset``                       Result
+==========================================  =====================================
+without ``flags_reset_rtl.patch``           fails: ``FLAGS`` 0x00ff after the pulse
+with every patch                            passes: ``FLAGS`` 0x0000
+pulse spanning a rising edge, without       passes (run once, not kept)
+==========================================  =====================================
+
+Both results were the same in the flow's Verilator build and in the simulator of
+``tools/README.rst``. Only the overflow half of ``FLAGS`` goes through the short pulse,
+and ``FREQ`` and the capture state are checked in this one case, with the integrator on and
+the capture running at the pulse.
+
+Run
+---
+
+The ECO stages ran in ``make`` at 8 threads on the base top that ``make`` rebuilds, with
+every patch in ``eco/series``. The testbench patch leaves the synthesized netlist as it was,
+so it redoes no layout stage.
+
+Cone inputs: 400 macro pins, 152 registers, 23 port buffers and 3 outputs of the kept
+synchronizer module. The 17 new flops hang on the ungated leaves ``clknet_leaf_64`` and
+``102``, and join the ``core_clk`` chain of scan bit 36 between
+``u_bridge.access_wdata[3]`` and ``u_registers.result_data[19]``, which now holds 592
+flops. In ECO 1 alone the 16 counter flops had joined the chain of bit 35. The new cells'
+centroid moved with the flag cones, and the chain nearest to them changed.
+
+=================================  ==========================  ==========================
+Figure                             ECO 1 alone                 ECO 1 and 2
+=================================  ==========================  ==========================
+cells added, in the cones          550                         597
+cells added by repair, edit stage  17                          29
+cells added by repair, routing     366                         285
+cells added, ECO stages            933                         911
+cells removed                      1,130                       1,167
+nets touched by the ECO            1,668                       1,701
+router and antenna violations      0 and 0                     0 and 0
+edit stage, routing stage          42.4 s and 115.7 s          19.4 s and 53.3 s
+=================================  ==========================  ==========================
+
+Slack, worst of every mode, in ps, from the stages' own timing:
+
+============================  ==========  =========  ==========  =========
+Run                           Setup SS    Setup FF   Hold SS     Hold FF
+============================  ==========  =========  ==========  =========
+ECO 1, routed and repaired    +45.8       +177.6     +38.0       +7.4
+ECO 1 and 2, global routes    -96.9       +141.9     +37.6       +7.1
+ECO 1 and 2, routed           +2.7        +163.3     +38.1       +7.4
+ECO 1 and 2, repaired         +24.6       +170.6     +38.0       +7.4
+============================  ==========  =========  ==========  =========
+
+The worst setup path runs from capture RAM 0's read data to ``u_registers.result_data[1]``
+through the ECO's read multiplexer, as in ECO 1. Its first cone gate (an ``AO332x2``) drives
+a long wire and takes 445 ps.
