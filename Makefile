@@ -52,18 +52,18 @@ $(TOP_NETLIST): $(call content,$(RTL) $(TOP_SDC) tools/synth.tcl $(LANE_DIR)/vie
 	$(SYNTH) -level cottontail_tr -sdc $(TOP_SDC) -blackbox tr_lane \
 		-views $(LANE_DIR)/views/tr_lane_SS.lib -out $(@D) 2>&1 | tee $(@D)/synth.log
 
-# Whole sign-off of the lane, the base top and the ECO top from a clean checkout, then the
+# Whole sign-off of the lane, the ECO top and the base top from a clean checkout, then the
 # project's own checks on the ECO top. Every level is built first. The lane's whole sign-off
-# then runs with every worker that the machine gives this make (SIGNOFF_JOBS, by default the
-# processors that nproc counts). The two tops take the lane's verdict and power when they
-# start, so they run only after it has passed, side by side with half the workers each.
-# Each run keeps its log in build/logs/. The sign-off command is called straight rather than
-# through a second make, which would race on the content stamps. Every step after the build
-# runs even when an earlier one fails, except the tops' sign-off, which fails at once when
-# the lane's has not passed; the target fails at the end.
+# then runs, and the two tops take the lane's verdict and power when they start, so they run
+# only after it has passed. The tops run one after the other, because two top runs side by
+# side outgrew the machine's 47 GB and the kernel stopped one of them. Each run gets
+# SIGNOFF_JOBS workers (by default the processors that nproc counts) and keeps its log in
+# build/logs/. The sign-off command is called straight rather than through a second make,
+# which would race on the content stamps. Every step after the build runs even when an
+# earlier one fails, except the tops' sign-off, which fails at once when the lane's has not
+# passed; the target fails at the end.
 SIGNOFF_JOBS ?= $(shell nproc)
-SIGNOFF_TOP_JOBS = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
-SIGNOFF_TOPS = cottontail_tr cottontail_tr_eco
+SIGNOFF_TOPS = cottontail_tr_eco cottontail_tr
 
 .PHONY: signoff signoff-lane signoff-top signoff-eco
 signoff:
@@ -72,31 +72,23 @@ signoff:
 	echo "== build"; \
 	$(MAKE) --no-print-directory $(LANE_VIEWS) $(LANE_DIR)/views/tr_lane.gds $(TOP_DIR)/views/cottontail_tr.gds \
 		$(ECO_SOURCE)/design.json $(ECO_TOP_DIR)/views/cottontail_tr.gds || failed=" build"; \
-	echo "== sign-off of tr_lane with $(SIGNOFF_JOBS) workers, from $$(date -u '+%F %T') UTC, log in $(BUILD)/logs/signoff_tr_lane.log"; \
 	lane=0; \
-	$(SIGNOFF) run signoff/tr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) 2>&1 \
-		| tee $(BUILD)/logs/signoff_tr_lane.log || lane=1; \
-	echo "== sign-off of tr_lane ended $$(date -u '+%F %T') UTC, exit status $$lane"; \
-	[ $$lane = 0 ] || failed="$$failed signoff-tr_lane"; \
-	for level in $(SIGNOFF_TOPS); do \
-		rm -f $(BUILD)/logs/signoff_$$level.status; \
+	for level in tr_lane $(SIGNOFF_TOPS); do \
 		if [ $$lane != 0 ]; then \
 			echo "FAIL: the sign-off of $$level is not run, since the lane's sign-off did not pass" \
 				| tee $(BUILD)/logs/signoff_$$level.log; \
 			failed="$$failed signoff-$$level"; \
 			continue; \
 		fi; \
-		echo "== sign-off of $$level with $(SIGNOFF_TOP_JOBS) workers, from $$(date -u '+%F %T') UTC, log in $(BUILD)/logs/signoff_$$level.log"; \
-		( $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_OPTIONS) > $(BUILD)/logs/signoff_$$level.log 2>&1; \
-			echo $$? > $(BUILD)/logs/signoff_$$level.status ) & \
-	done; \
-	wait; \
-	for level in $(SIGNOFF_TOPS); do \
-		[ $$lane = 0 ] || continue; \
-		status=$$(cat $(BUILD)/logs/signoff_$$level.status 2>/dev/null || echo "none, the run was killed"); \
+		echo "== sign-off of $$level with $(SIGNOFF_JOBS) workers, from $$(date -u '+%F %T') UTC, log in $(BUILD)/logs/signoff_$$level.log"; \
+		status=0; \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) > $(BUILD)/logs/signoff_$$level.log 2>&1 || status=$$?; \
 		grep -E '^(signoff [0-9]|PASS|FAIL|N/A|ERROR|SIGNOFF|figures:)' $(BUILD)/logs/signoff_$$level.log || true; \
-		echo "== sign-off of $$level ended $$(date -u -r $(BUILD)/logs/signoff_$$level.log '+%F %T') UTC, exit status $$status"; \
-		[ "$$status" = 0 ] || failed="$$failed signoff-$$level"; \
+		echo "== sign-off of $$level ended $$(date -u '+%F %T') UTC, exit status $$status"; \
+		if [ $$status != 0 ]; then \
+			failed="$$failed signoff-$$level"; \
+			[ $$level != tr_lane ] || lane=1; \
+		fi; \
 	done; \
 	echo "== checks"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \

@@ -27,10 +27,10 @@ names the run it comes from. They come from the release run of release 1.3, comm
 project's own checks on its layouts) and ``runs/release_1.3_signoff.txt`` (the sign-off of
 the lane, the base top and the ECO top). The lane and the base top are signed off in that run. The ECO top passed every check but the record check, which failed because two bench figures had not been recorded, so it is not signed off.
 
-Release 1.3 added the ``SLIPS`` register to the routed top of release 1.2 as an ECO, so the
-block you receive is the ECO top. Its outline, pins, power grid, clock tree and placement
-are those of release 1.2, and 16 flops and their logic were added
-(``runs/eco_1.rst``). ``make handoff HANDOFF_TOP_SOURCE=build/cottontail_tr`` still writes
+The block you receive is the ECO top: the routed top of release 1.2 with the ``SLIPS``
+register and the reset of the FIFO flags added as an ECO. Its outline, pins, power grid,
+clock tree and placement are those of release 1.2, and 17 flops and their logic were added
+(``runs/eco_1.rst``, ``runs/eco_2.rst``). ``make handoff HANDOFF_TOP_SOURCE=build/cottontail_tr`` still writes
 release 1.2's top views.
 
 
