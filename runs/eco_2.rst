@@ -32,8 +32,23 @@ Registers checked
 
 Every top register that a core reset clears was traced back through logic and through
 registers without a reset to the lanes' output pins, on the RTL elaborated flat with the
-lane as a black box. A register counts whether its reset is a reset pin or folded into its
-logic. The lane outputs that the lanes' core reset clears are ``stat_ovf``, ``stat_unf``
+lane as a black box, by ``flow/cottontail_tr_eco/lane_fed_resets.py --rtl rtl``. A register
+counts whether its reset is a reset pin or folded into its logic. Of the 37 register cells
+that take ``core_reset_n``, 11 take lane outputs::
+
+    capture_state: stat_ovf through 1 register(s), stat_unf through 1 register(s)
+    ctl_run: stat_lane_rst through 1/2 register(s), stat_wr_ptr through 1 register(s)
+    eq_enable: stat_lane_rst through 1/2 register(s), stat_wr_ptr through 1 register(s)
+    error_enable: stat_lane_rst through 1/2 register(s), stat_wr_ptr through 1 register(s)
+    u_capture.g_ram[0].u_ram.write_enable: stat_ovf through 1 register(s), stat_unf through 1 register(s)
+    u_loop_filter.integral_scaled: err_partial through 2 register(s)
+    u_loop_filter.integrator: err_partial through 2 register(s)
+    u_loop_filter.proportional: err_partial through 2 register(s)
+    u_registers.overflow_flags: stat_ovf through 1 register(s)
+    u_registers.underflow_flags: stat_unf through 1 register(s)
+    u_start.run_age: stat_lane_rst through 1/2 register(s), stat_wr_ptr through 1 register(s)
+
+The judgement of each below was made by reading the RTL, not by a proof. The lane outputs that the lanes' core reset clears are ``stat_ovf``, ``stat_unf``
 and ``err_partial``. ``stat_lane_rst`` and ``stat_wr_ptr`` come from the lane clock domain,
 and a core reset does not clear them.
 
@@ -42,8 +57,8 @@ and a core reset does not clear them.
 - The capture state and the capture RAM select take the same flags through the flag
   trigger. Its enable (``CAPTURE`` bit 5) is cleared by the same reset, and only a bus
   write sets it again, at e6 at the earliest, so the state stays IDLE.
-- The loop filter's proportional and integral registers, ``increment`` and ``freq_err`` take
-  ``err_partial`` through the two registers of the error sum. The loop gains' enables are
+- The loop filter's proportional and integral registers take ``err_partial`` through the
+  two registers of the error sum, and ``increment`` and ``freq_err`` take them. The loop gains' enables are
   cleared by the same reset, and only a ``LOOP`` write sets them again.
 - The start logic (``ctl_run``, ``eq_enable``, ``error_enable`` and its run counter) takes
   ``stat_lane_rst`` and ``stat_wr_ptr``, which the lanes' core reset does not clear.
