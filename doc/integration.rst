@@ -22,10 +22,10 @@ the final layouts.
 The design is described in `the specification <specification.rst>`__ and every port and
 register in `the interface description <interface.rst>`__. This guide covers what you need to
 place, connect, time, power and test the block. A figure that will change with a new layout
-names the run it comes from. They come from the release run of release 1.3, commit
-``3063f14`` (``runs/release_1.3.rst``), whose records are ``runs/checks_6.txt`` (the
-project's own checks on its layouts) and ``runs/release_1.3_signoff.txt`` (the sign-off of
-the lane, the base top and the ECO top). The lane and the base top are signed off in that run. The ECO top passed every check but the record check, which failed because two bench figures had not been recorded, so it is not signed off.
+names the run it comes from. They come from the release run of release 1.4, commit
+``615830e`` (``runs/release_1.4.rst``), whose records are ``runs/checks_7.txt`` (the
+project's own checks on its layouts) and ``runs/release_1.4_signoff.txt`` (the sign-off of
+the lane, the ECO top and the base top). All three are signed off in that run.
 
 The block you receive is the ECO top: the routed top of release 1.2 with the ``SLIPS``
 register and the reset of the FIFO flags added as an ECO. Its outline, pins, power grid,
@@ -39,7 +39,7 @@ Views
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``, where LEVEL is
 ``cottontail_tr`` or ``tr_lane``, and lists each file with its size in
-``build/handoff/README.md``. The files of the release run are listed in ``runs/handoff_4.txt``.
+``build/handoff/README.md``. The files of the release run are listed in ``runs/handoff_5.txt``.
 The three SPEF files of a level are one extraction under each corner's name, because the kit
 has one set of extraction rules. You need the lane's views wherever you read the top's
 netlist, because the top instantiates ``tr_lane`` eight times.
@@ -73,14 +73,14 @@ include the block's clock insertion and pass no RAM.
 
 The lane's abstract and timing models in the hand-off are those that the top was closed
 with. In the release run, the ECO top timed with the lane's models gave the same worst setup
-slack as flat timing of the final layouts in shift and capture, and more elsewhere: +37.6 ps
+slack as flat timing of the final layouts in shift and capture, and more elsewhere: +27.5 ps
 against +13.4 ps at SS in functional mode, where the worst flat path lies inside a lane. The
-worst hold slack was +2.8 ps both ways at FF in every mode. On one endpoint the largest
-difference was hold at ``u_lane1/bnd_par_in`` in shift and capture at SS, 127.5 ps with the
-models against 201.4 ps flat, and the models were at most 50.3 ps optimistic on any endpoint
+worst hold slack was +2.9 ps both ways at FF in every mode. On one endpoint the largest
+difference was hold at ``u_lane1/bnd_par_in`` in shift and capture at SS, 127.2 ps with the
+models against 201.4 ps flat, and the models were at most 53.4 ps optimistic on any endpoint
 (setup at ``u_lane4/scan_in[0]`` in capture at SS, with 4,065.9 ps of flat slack) and at most
-18.5 ps in functional mode (setup at the transmit register ``u_tx_pipeline.middle[157]``,
-SS). The full table is in ``runs/handoff_4.txt`` and, after ``make handoff-timing``, in
+18.0 ps in functional mode (setup at the transmit register ``u_tx_pipeline.middle[164]``,
+SS). The full table is in ``runs/handoff_5.txt`` and, after ``make handoff-timing``, in
 ``build/handoff/model_vs_flat.txt``.
 
 To time the block flat, link the top's netlist over the lane's, read the top's SPEF and then
@@ -136,15 +136,15 @@ Port             Clock in the constraints          Period    Uncertainty     Mod
 
 ``core_clk`` enters on the south edge between lanes 3 and 4 and ``lane_clk[N]`` under lane N.
 The block presents the insertion below, which is the latest clock arrival at a flop with the
-derates of the constraints (release run of commit ``3063f14``, ``runs/checks_6.txt``).
+derates of the constraints (release run of commit ``615830e``, ``runs/checks_7.txt``).
 
 =============================================  ========  ========  ========
 Figure                                         SS        FF        Limit
 =============================================  ========  ========  ========
-``core_clk``, port to the latest flop          523.5 ps  330.4 ps  600 ps
-``core_clk``, port to the lanes' pins          305.5 ps  201.1 ps  370 ps
+``core_clk``, port to the latest flop          522.9 ps  330.0 ps  600 ps
+``core_clk``, port to the lanes' pins          304.9 ps  200.6 ps  370 ps
 ``core_clk``, lane pin to its latest flop      218.2 ps  129.5 ps  230 ps
-``core_clk`` skew over both levels             49.3 ps   38.4 ps   100 ps
+``core_clk`` skew over both levels             48.9 ps   38.4 ps   100 ps
 ``lane_clk``, lane pin to its latest flop,     249.2 ps  144.3 ps  350 ps
 worst of the eight lanes
 =============================================  ========  ========  ========
@@ -242,15 +242,15 @@ In functional mode ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are 
 ``scan_out`` is not timed. The lane's core-side budgets, which share each core cycle between
 the lane and the top, are derived in `the timing budgets <timing_budgets.rst>`__.
 
-The release run of commit ``3063f14`` met these budgets in every mode at SS and FF.
+The release run of commit ``615830e`` met these budgets in every mode at SS and FF.
 
 ================================================  ==========  ===================================
 Figure                                            Value       Source
 ================================================  ==========  ===================================
-top setup slack (SS, functional)                  +37.6 ps    ``runs/release_1.3_signoff.txt``
-top hold slack (FF, every mode)                   +2.8 ps     ``runs/release_1.3_signoff.txt``
-flat setup slack over both levels                 +13.4 ps    ``runs/checks_6.txt``
-flat hold slack over both levels                  +2.8 ps     ``runs/checks_6.txt``
+top setup slack (SS, functional)                  +27.5 ps    ``runs/release_1.4_signoff.txt``
+top hold slack (FF, every mode)                   +2.9 ps     ``runs/release_1.4_signoff.txt``
+flat setup slack over both levels                 +13.4 ps    ``runs/checks_7.txt``
+flat hold slack over both levels                  +2.9 ps     ``runs/checks_7.txt``
 ADC window, least setup slack at a capture flop   +349.3 ps   `the capture table <capture_skew.rst>`__
 ADC window, least hold slack at a capture flop    +227.1 ps   `the capture table <capture_skew.rst>`__
 ================================================  ==========  ===================================
@@ -293,10 +293,10 @@ these figures. It runs on the power of the test workload, with each RAM at 3 mW 
 =============================  =====  ======================  =========================================
 Level                          Limit  Drop                    Run
 =============================  =====  ======================  =========================================
-top                            2%     1.31% VDD, 1.36% VSS    release run of commit ``3063f14``
-                                                              (``runs/release_1.3.rst``)
-lane                           1%     0.34% VDD, 0.38% VSS    release run of commit ``3063f14``
-                                                              (``runs/release_1.3.rst``)
+top                            2%     1.30% VDD, 1.36% VSS    release run of commit ``615830e``
+                                                              (``runs/release_1.4.rst``)
+lane                           1%     0.34% VDD, 0.38% VSS    release run of commit ``615830e``
+                                                              (``runs/release_1.4.rst``)
 =============================  =====  ======================  =========================================
 
 Sign-off gives the block 240.8 mW at TT with its lanes and RAMs, over the window of
@@ -357,7 +357,7 @@ and ``hclk`` domains and the RAMs take one edge through branches that were balan
 within their own clock. Every path between them, the lanes' FIFO crossings and the AHB
 bridge included, is then an ordinary path of ``scan_clk`` and is timed in full. The capture
 constraints (``constraints/*_capture.sdc``) hold no exception between registers, and the
-figures below, from the release run of commit ``3063f14``, met without a buffer added for
+figures below, from the release run of commit ``615830e``, met without a buffer added for
 capture. The branch skew was measured before any change (``runs/capture_mode_1.rst``). The test tool therefore needs to
 mask no path for timing. It must treat the read data of the thirteen RAMs as unknown
 unless it models them, because the RAMs are outside the chains and their contents are not
@@ -367,19 +367,19 @@ set by a scan load, and it must leave the two reset synchronizers out, which
 ==========================================  ===========================  ========================
 Figure                                      Value                        Source
 ==========================================  ===========================  ========================
-chains that shift exactly their length      40 of 40, longest 1648       ``runs/checks_6.txt``
+chains that shift exactly their length      40 of 40, longest 1648       ``runs/checks_7.txt``
                                             flops
-flat shift setup slack, SS and FF           +1954.3 ps, +1530.2 ps       ``runs/checks_6.txt``
-flat shift hold slack, SS and FF            +27.0 ps, +2.8 ps            ``runs/checks_6.txt``
-flat capture setup slack, SS and FF         +1954.3 ps, +1530.2 ps       ``runs/checks_6.txt``
-flat capture hold slack, SS and FF          +27.0 ps, +2.8 ps            ``runs/checks_6.txt``
-lane capture setup and hold, SS             +4726.5 ps, +27.0 ps         ``runs/release_1.3.rst``
-lane capture setup and hold, FF             +4844.7 ps, +9.3 ps          ``runs/release_1.3.rst``
-top capture setup and hold, SS              +1954.3 ps, +33.7 ps         ``runs/release_1.3.rst``
-top capture setup and hold, FF              +1530.2 ps, +2.8 ps          ``runs/release_1.3.rst``
-spread of ``scan_clk`` over all branches    412.1 ps, 242.9 ps           ``runs/checks_6.txt``
+flat shift setup slack, SS and FF           +1953.4 ps, +1529.8 ps       ``runs/checks_7.txt``
+flat shift hold slack, SS and FF            +27.0 ps, +2.9 ps            ``runs/checks_7.txt``
+flat capture setup slack, SS and FF         +1953.4 ps, +1529.8 ps       ``runs/checks_7.txt``
+flat capture hold slack, SS and FF          +27.0 ps, +2.9 ps            ``runs/checks_7.txt``
+lane capture setup and hold, SS             +4755.0 ps, +27.0 ps         ``runs/release_1.4.rst``
+lane capture setup and hold, FF             +4865.1 ps, +9.3 ps          ``runs/release_1.4.rst``
+top capture setup and hold, SS              +3757.1 ps, +33.8 ps         ``runs/release_1.4.rst``
+top capture setup and hold, FF              +4316.2 ps, +2.9 ps          ``runs/release_1.4.rst``
+spread of ``scan_clk`` over all branches    412.3 ps, 243.1 ps           ``runs/checks_7.txt``
 in capture, SS and FF
-buffers added for capture, any class or     none                         ``runs/release_1.3.rst``
+buffers added for capture, any class or     none                         ``runs/release_1.4.rst``
 net group
 ==========================================  ===========================  ========================
 

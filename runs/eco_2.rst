@@ -152,3 +152,29 @@ ECO 1 and 2, repaired         +24.6       +170.6     +38.0       +7.4
 The worst setup path runs from capture RAM 0's read data to ``u_registers.result_data[1]``
 through the ECO's read multiplexer, as in ECO 1. Its first cone gate (an ``AO332x2``) drives
 a long wire and takes 445 ps.
+
+Sign-off
+--------
+
+The release run of commit ``615830e`` (``runs/release_1.4.rst``) signed the ECO top off with
+the release bars: 32 checks passed, among them bench, coverage, mutants, gate-level
+simulation, equivalence with the resynthesized patched RTL, frozen, slack, IR drop, DRC and
+LVS. Figures against the first patch alone (release 1.3):
+
+=================================  ==========================  ==========================
+Figure                             ECO 1 alone                 ECO 1 and 2
+=================================  ==========================  ==========================
+setup slack, SS functional         +37.6 ps                    +27.5 ps
+hold slack, FF every mode          +2.8 ps                     +2.9 ps
+power over the window, TT          240.80 mW                   240.81 mW
+IR drop, VDD and VSS               1.31%, 1.36%                1.30%, 1.36%
+synthesized top cells              10,838                      10,827
+cells added, removed               933, 1,130                  911, 1,167
+mutants, all and control           29 of 30, 19 of 20          29 of 30, 19 of 20
+=================================  ==========================  ==========================
+
+The worst setup path in sign-off is the same read-multiplexer path as in the stages' own
+timing (``u_capture.g_ram[0].u_ram.u_macro/rd_out[1]`` to ``u_registers.result_data[1]``).
+The worst hold is the ``u_error_sum`` scan link of ``runs/hold_link_1.rst``, which the ECO
+does not touch. The mutant check's survivors are 28 and 103, as with the first patch, and no
+mutant of the default draw lies in the new reset logic.

@@ -57,3 +57,7 @@ eco-1,cottontail_tr_eco,3063f14,final,45.8,0,7.4,0,0,,,ECO stages at 8 threads; 
 release-1.3,tr_lane,3063f14,signoff,13.4,0,9.3,0,0,28142,4725,release run; SIGNOFF PASS with release bars; power 20.59 mW over 50 to 340 ns
 release-1.3,cottontail_tr,3063f14,signoff,35.9,0,2.4,0,0,23858,3302,release run; base top; SIGNOFF PASS with release bars; power 240.68 mW over 170 to 460 ns
 release-1.3,cottontail_tr_eco,3063f14,signoff,37.6,0,2.8,0,0,23661,3302,release run (second run after the first was killed for memory); SIGNOFF FAIL on record alone (two bench figures not recorded); 31 checks passed; power 240.80 mW; whole design 248797
+eco-2,cottontail_tr_eco,33425d9,final,24.6,0,7.4,0,0,,,ECO stages with both patches at 8 threads; flow report; 911 cells added 1167 removed 0 moved; 17 new flops in chain 36 (592); sign-off setup 27.5 hold 2.9; power 240.81 mW
+release-1.4,tr_lane,615830e,signoff,13.4,0,9.3,0,0,28142,4725,release run; SIGNOFF PASS with release bars; lane sign-off first
+release-1.4,cottontail_tr_eco,615830e,signoff,27.5,0,2.9,0,0,23602,3294,release run; SIGNOFF PASS with release bars; 32 checks; power 240.81 mW; whole design 248738
+release-1.4,cottontail_tr,615830e,signoff,35.9,0,2.4,0,0,23858,3302,release run; base top after the ECO top; SIGNOFF PASS with release bars; 31 checks
