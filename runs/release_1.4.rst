@@ -81,3 +81,20 @@ capture spread 3.4 ps with at least 227.1 ps of window slack, SLVT 10.4% in the 
 the ECO top and 11.1% overall, 4 lane and 40 top chains that shift exactly their length
 (chain 36 with 592 flops), and the four-state reset check on the patched RTL. The whole
 design places 248,738 cells, fill, decap and taps aside.
+
+After the release run
+---------------------
+
+In the same checkout and build, the ECO top's DRC ran again on a second draw of windows
+(``--only drc --seed 2``, 383 windows) and passed (``runs/drc_seed_5.txt``). The hand-off
+views were written and the top timed with the lane's models (``runs/handoff_5.txt``): the
+models were at most 53.4 ps optimistic on any endpoint and 18.0 ps in functional mode. The
+continuous integration passed 9 of 9 steps in 13 min 40 s on a clean clone of ``6be051b``, on
+seven processors beside the DRC run.
+
+Not run
+-------
+
+No mutant draw other than the default was run on the ECO top with both patches, and none of
+the default draw lies in the new reset logic. The test's failure without the RTL patch stands
+in for it.
