@@ -90,7 +90,8 @@ In the same checkout and build, the ECO top's DRC ran again on a second draw of 
 views were written and the top timed with the lane's models (``runs/handoff_5.txt``): the
 models were at most 53.4 ps optimistic on any endpoint and 18.0 ps in functional mode. The
 continuous integration passed 9 of 9 steps in 13 min 40 s on a clean clone of ``6be051b``, on
-seven processors beside the DRC run.
+seven processors beside the DRC run, and in 12 min 27 s on a clean clone of ``72f41b6`` with
+the machine otherwise idle.
 
 Not run
 -------

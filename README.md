@@ -155,9 +155,9 @@ cfb75e9) made `make signoff` run the lane's whole sign-off first (`runs/release_
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls. On a clean clone of commit 6be051b
-with an empty HOME, `.ci/run` passed 9 of 9 steps in 13 min 40 s on seven processors, while
-a DRC run used the other eight. It runs the
+The test command is `make ci`, which `.ci/run` calls. On a clean clone of commit 72f41b6
+with an empty HOME, `.ci/run` passed 9 of 9 steps in 12 min 27 s on seven processors of an
+otherwise idle machine. It runs the
 model self-test, the sign-off checks of the sources and testbench of the lane, the base top
 and the ECO top, with coverage and mutants at the base top (the lane's bench check runs the
 lane testbench's ten runs), the four-state reset simulation, the lane's flow through
